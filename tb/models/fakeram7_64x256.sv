@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_64x256.sv - simulation model of the 64 x 256 SRAM macro
+// ============================================================================
+
+// A write replaces the whole word. The kit's own model ORs new data into the
+// old word, which would hide every overwrite in the testbench.
+module fakeram7_64x256 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [5:0]       addr_in,
+  input  logic [255:0]     wd_in,
+  output logic [255:0]     rd_out
+);
+
+  logic [255:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x64.sv - simulation model of the 256 x 64 SRAM macro
+// ============================================================================
+
+// A write replaces the whole word. The kit's own model ORs new data into the
+// old word, which would hide every overwrite in the testbench.
+module fakeram_256x64 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [7:0]       addr_in,
+  input  logic [63:0]     wd_in,
+  output logic [63:0]     rd_out
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
