@@ -1,0 +1,780 @@
+======================
+Leie-LLC Specification
+======================
+
+1. Design
+=========
+
+Leie-LLC is the shared last-level cache of one eight-core cluster in a processor of 32 clusters. It holds instructions and read-only data, keeps replicas of lines whose global home is another cluster, and is the global home of its own share of the address space, keeping the directory of those lines. It is built in ASAP7 for a 1.0 GHz clock at the slow corner.
+
+The top level ``leie_llc`` contains four placed instances of the hardened partition ``leie_slice`` and the logic between them. Each slice holds 16 KB as 64 sets of four ways of 64-byte lines, keeps the directory of its home lines and has its own miss buffer. The top selects the slice of each request, connects ports and slices through two crossbars, sends invalidations, and holds the mesh interface, a shared fill and eviction buffer and the configuration decoder. The ports and the configuration registers are specified in the Leie-LLC Interface Specification.
+
+The size of each level is given in the following table. The cell counts are placed cells and are estimates.
+
++----------------------+-----------+------------+----------------------------------------------------+
+| Level                | Instances | Cells each | SRAM macros each                                   |
++======================+===========+============+====================================================+
+| ``leie_slice``       | 4         | 22,000     | 1 fakeram7_64x256 (tag), 4 fakeram_256x128 (data), |
+|                      |           |            | 1 fakeram_256x64 (check bits)                      |
++----------------------+-----------+------------+----------------------------------------------------+
+| ``leie_llc`` own     | 1         | 16,000     | 2 fakeram7_64x256 (fill and eviction buffer)       |
+| logic                |           |            |                                                    |
++----------------------+-----------+------------+----------------------------------------------------+
+| Total                |           | 104,000    | 26                                                 |
++----------------------+-----------+------------+----------------------------------------------------+
+
+Each SRAM input can need several hold buffers, so the cells are counted after synthesis and again after placement repair. The miss buffer depth ``MISS_ENTRIES`` (section 5.6) is then set within its permitted range to bring the placed count nearest 104,000. The SRAM clock pins are fed from the register clock tree to keep the number of hold buffers small.
+
+2. Addressing and Line State
+============================
+
+2.1 Address Fields
+------------------
+
+A request carries a 40-bit byte address, which is divided as given in the following table.
+
++---------+--------------------------------------------------------------+
+| Bits    | Field                                                        |
++=========+==============================================================+
+| [2:0]   | byte in the 64-bit word                                      |
++---------+--------------------------------------------------------------+
+| [5:3]   | 64-bit word in the line (bits [5:4] select the data macro,   |
+|         | bit [3] the half of its word)                                |
++---------+--------------------------------------------------------------+
+| [7:6]   | slice select before rotation                                 |
++---------+--------------------------------------------------------------+
+| [13:8]  | set                                                          |
++---------+--------------------------------------------------------------+
+| [39:14] | tag, 26 bits                                                 |
++---------+--------------------------------------------------------------+
+| [18:14] | home cluster of the line, the low five bits of the tag       |
++---------+--------------------------------------------------------------+
+
+2.2 Home and Replica Lines
+--------------------------
+
+A line whose home cluster field equals ``strap_cluster_id`` is a home line of this cluster. Any other line is a replica line. The slice that holds a line is given in the following table, where ``rot_id`` is the rotational ID set by configuration packet (section 7).
+
++--------------+----------------------------+
+| Line         | Slice                      |
++==============+============================+
+| home line    | addr[7:6]                  |
++--------------+----------------------------+
+| replica line | (addr[7:6] + rot_id) mod 4 |
++--------------+----------------------------+
+
+The slice of a home line does not depend on the rotational ID, so other clusters find it from the address alone.
+
+2.3 Tag Word
+------------
+
+The tag macro holds one 256-bit word per set. The macro has no write mask, so every tag update reads and rewrites the whole set word. Way w takes the 61 bits from bit 61w upward, and the replacement state takes the top 12 bits. The fields of a way are given in the following table.
+
++-----------+-----------------+------------------------------------------------+
+| Field     | Bits of way w   | Meaning                                        |
++===========+=================+================================================+
+| tag       | [61w+25:61w]    | address bits [39:14]                           |
++-----------+-----------------+------------------------------------------------+
+| valid     | 61w+26          | the way holds a line                           |
++-----------+-----------------+------------------------------------------------+
+| read-only | 61w+27          | a write to the line needs an upgrade           |
++-----------+-----------------+------------------------------------------------+
+| dirty     | 61w+28          | the home line differs from memory              |
++-----------+-----------------+------------------------------------------------+
+| sharers   | [61w+60:61w+29] | bit c is set when cluster c may hold a replica |
++-----------+-----------------+------------------------------------------------+
+
+The resulting bit positions of the four ways are given in the following table.
+
++-----+-----------+-------+-----------+-------+-----------+
+| Way | Tag       | Valid | Read-only | Dirty | Sharers   |
++=====+===========+=======+===========+=======+===========+
+| 0   | [25:0]    | 26    | 27        | 28    | [60:29]   |
++-----+-----------+-------+-----------+-------+-----------+
+| 1   | [86:61]   | 87    | 88        | 89    | [121:90]  |
++-----+-----------+-------+-----------+-------+-----------+
+| 2   | [147:122] | 148   | 149       | 150   | [182:151] |
++-----+-----------+-------+-----------+-------+-----------+
+| 3   | [208:183] | 209   | 210       | 211   | [243:212] |
++-----+-----------+-------+-----------+-------+-----------+
+
+The replacement state holds a 2-bit LRU age and a busy bit for each way, placed as given in the following table.
+
++-----+-----------+------+
+| Way | LRU age   | Busy |
++=====+===========+======+
+| 0   | [245:244] | 252  |
++-----+-----------+------+
+| 1   | [247:246] | 253  |
++-----+-----------+------+
+| 2   | [249:248] | 254  |
++-----+-----------+------+
+| 3   | [251:250] | 255  |
++-----+-----------+------+
+
+The states that a valid way can hold are given in the following table. Sharer bits are kept only for home lines. The bit of this cluster is not set, because a home line is read locally without a message.
+
++----------------------+-----------+--------+---------+
+| Line                 | Read-only | Dirty  | Sharers |
++======================+===========+========+=========+
+| replica              | 1         | 0      | zero    |
++----------------------+-----------+--------+---------+
+| home line, writable  | 0         | 0 or 1 | zero    |
++----------------------+-----------+--------+---------+
+| home line, read-only | 1         | 0 or 1 | any     |
++----------------------+-----------+--------+---------+
+
+The reset walk (section 9) writes each set word with every field zero except the LRU ages, which are set to w for way w.
+
+2.4 Replacement
+---------------
+
+The four LRU ages of a set are always a permutation of 0 to 3, where 0 marks the most recently used way. A hit by a cluster request or a remote GetS, and the install of a line, set that way's age to 0 and add one to the age of every way whose age was smaller. Other lookups leave the ages unchanged.
+
+The victim of a fill is chosen among the ways that are neither disabled by configuration nor busy. It is taken from the first class that is not empty in the following order, and within that class it is the way with the highest age:
+
+1. invalid ways
+2. replicas
+3. clean home lines without sharers
+4. dirty home lines without sharers
+5. home lines with sharers
+
+A way is busy while its home line is being evicted through the invalidation engine (section 6.6). The busy bit is set when the eviction starts and cleared when its last InvAck has arrived. A request that hits a busy way waits in the miss buffer until the eviction ends. When every allowed way is busy, the fill waits in its miss buffer entry and replays.
+
+3. Data and Check Bits
+======================
+
+3.1 Storage
+-----------
+
+Line data is striped over the four data macros. Data macro k holds bytes 16k to 16k+15 of every line at the word address {set, way}, with the set in address bits [7:2] and the way in bits [1:0]. Byte 16k+j of the line lies in bits [8j+7:8j] of that word. One access of all four macros reads or writes a whole line, and the 64-bit word w of a line (bytes 8w to 8w+7) lies in half (w mod 2) of data macro (w div 2).
+
+The check-bit macro holds the eight check bytes of a line at the same address, the byte of word w in bits [8w+7:8w]. None of the macros has a write mask, so a 64-bit write reads and rewrites one data macro word and the check word. A fill writes all five macros.
+
+3.2 SEC-DED Code
+----------------
+
+Every 64-bit word carries the check byte of a (72,64) Hsiao code. Each data bit i has an 8-bit column, and check bit j is the exclusive OR of the data bits whose column has bit j set. Data column i is the i-th byte value of weight 3 in ascending order for i from 0 to 55, and the (i-56)-th byte value of weight 5 in ascending order for i from 56 to 63. Check bit j has the unit column with only bit j set. The data columns are given in hexadecimal in the following table.
+
++-----------+---------------------------+
+| Data bits | Columns, lowest bit first |
++===========+===========================+
+| 0 to 7    | 07 0B 0D 0E 13 15 16 19   |
++-----------+---------------------------+
+| 8 to 15   | 1A 1C 23 25 26 29 2A 2C   |
++-----------+---------------------------+
+| 16 to 23  | 31 32 34 38 43 45 46 49   |
++-----------+---------------------------+
+| 24 to 31  | 4A 4C 51 52 54 58 61 62   |
++-----------+---------------------------+
+| 32 to 39  | 64 68 70 83 85 86 89 8A   |
++-----------+---------------------------+
+| 40 to 47  | 8C 91 92 94 98 A1 A2 A4   |
++-----------+---------------------------+
+| 48 to 55  | A8 B0 C1 C2 C4 C8 D0 E0   |
++-----------+---------------------------+
+| 56 to 63  | 1F 2F 37 3B 3D 3E 4F 57   |
++-----------+---------------------------+
+
+The syndrome is the check byte computed from the stored data, XOR the stored check byte. It is decoded as given in the following table.
+
++--------------------------+-------------------------------------------------+
+| Syndrome                 | Decoding                                        |
++==========================+=================================================+
+| 8'h00                    | no error                                        |
++--------------------------+-------------------------------------------------+
+| the column of data bit i | data bit i is inverted and is corrected         |
++--------------------------+-------------------------------------------------+
+| a single bit set         | a check bit is in error and the data is correct |
++--------------------------+-------------------------------------------------+
+| any other value          | uncorrectable                                   |
++--------------------------+-------------------------------------------------+
+
+All columns have odd weight, so any two bit errors give a syndrome of even weight that is not zero, and the word decodes as uncorrectable. A read corrects a single-bit error in the data it returns and in the word that a write merges into. A read does not write the corrected word back.
+
+3.3 Poison
+----------
+
+A poisoned word is stored as data 64'h0 with check byte 8'h03. Its syndrome is 8'h03, of even weight, so it always decodes as uncorrectable. Both data and check byte are fixed because no check byte alone gives an uncorrectable syndrome for every data value. The handling of words that decode as uncorrectable is given in the following table.
+
++----------------------------------+----------------------------------------------------------+
+| Event                            | Result                                                   |
++==================================+==========================================================+
+| read                             | the word is returned as stored, and its beat carries the |
+|                                  | uncorrectable status                                     |
++----------------------------------+----------------------------------------------------------+
+| write with byte enables other    | the bytes are discarded, the word is left as it is, and  |
+| than 8'hFF                       | the write returns the uncorrectable status               |
++----------------------------------+----------------------------------------------------------+
+| write with all eight byte        | the word is replaced by the new data and its check byte  |
+| enables                          |                                                          |
++----------------------------------+----------------------------------------------------------+
+| line sent as Data or MemWrite    | the poison bit of each line flit is set when its half    |
+|                                  | holds an uncorrectable word                              |
++----------------------------------+----------------------------------------------------------+
+| line received with a poison bit  | every word of that half is stored poisoned               |
++----------------------------------+----------------------------------------------------------+
+
+A discarded write changes the line state as any other write does, so an upgrade still invalidates the sharers.
+
+4. Top Level Units
+==================
+
+The units of the top level are given in the following table.
+
++--------------------+------------------------------------------------------------------+
+| Unit               | Function                                                         |
++====================+==================================================================+
+| ``home_select``    | slice of each cluster request from its address, home cluster and |
+|                    | rotational ID (section 2.2)                                      |
++--------------------+------------------------------------------------------------------+
+| ``request_xbar``   | 4x4 crossbar from the port registers to the slices, round robin  |
+|                    | among ports at each slice, with a local request queue of four    |
+|                    | entries per slice held by credits                                |
++--------------------+------------------------------------------------------------------+
+| ``response_xbar``  | 4x4 crossbar from the slices to the ports, with a skid buffer of |
+|                    | four beats per slice, round robin among slices at each port, the |
+|                    | two beats of a line kept together                                |
++--------------------+------------------------------------------------------------------+
+| ``inval_engine``   | eight upgrade entries, two for each slice, one Inv flit per      |
+|                    | cycle, InvAck counting                                           |
++--------------------+------------------------------------------------------------------+
+| ``mesh_tx``        | message queues of two entries per slice and channel, flit        |
+|                    | format, output credit counters                                   |
++--------------------+------------------------------------------------------------------+
+| ``mesh_rx``        | input flit buffers of each channel, message decode and steering, |
+|                    | credit return                                                    |
++--------------------+------------------------------------------------------------------+
+| ``fill_buffer``    | 64 line slots on two fakeram7_64x256 macros, for fills and       |
+|                    | outgoing lines                                                   |
++--------------------+------------------------------------------------------------------+
+| ``config_decoder`` | configuration registers, drain and walk control, ConfigAck       |
++--------------------+------------------------------------------------------------------+
+
+The invalidation engine takes a non-empty sharer vector and the line address from a slice into one of that slice's two entries. Each cycle it picks the next target of one entry, in round robin among the active entries, with a find-next-and-clear on the entry's remaining vector, and sends one Inv. That step is fixed to one cycle. The vector is registered at the slice boundary and again at the engine input, and the Inv flit is registered at the mesh output, so the path from a slice to the mesh pins is split into three cycles. The engine counts the InvAcks of each entry and signals the slice when the last has arrived.
+
+A fill buffer slot number is {slice, local}, so slice s owns slots 16s to 16s+15. Local slot k below ``MISS_ENTRIES`` belongs to miss buffer entry k, and local slots 12 to 15 hold the lines of outgoing Data messages. Fill buffer macro 0 holds bytes 0 to 31 and macro 1 bytes 32 to 63 of each slot, at the slot number. A poison flag for each half of a slot is kept in flops. The slot of a miss is reserved with its entry, so Data and MemData always have a place to land.
+
+``mesh_tx`` sends the response channel first, then the invalidation channel, then the request channel, and chooses in round robin among the sources of one channel. The sources are the four slices, the invalidation engine and the configuration decoder. It starts a message only when it holds credits for all of its flits.
+
+Every signal between a slice and the top leaves a flop on its driving side, so no combinational path crosses the partition boundary. Flow control across the boundary uses credits, never ready signals. The partition interface is listed in the Leie-LLC Interface Specification, section 7.
+
+5. Slice Pipeline
+=================
+
+5.1 Stages
+----------
+
+A slice starts one lookup every two cycles. The stages of a cluster read that hits are given in the following table, counted from the request handshake in cycle 0. A register loaded in one cycle is read in the next, and a macro operation takes place at the clock edge that ends its cycle.
+
++-------+-------+------------------------------------------------------------+--------------------+
+| Cycle | Place | Work                                                       | Macro edge at the  |
+|       |       |                                                            | end                |
++=======+=======+============================================================+====================+
+| 0     | port  | request handshake into the port register                   |                    |
++-------+-------+------------------------------------------------------------+--------------------+
+| 1     | top   | home select, request crossbar arbitration, crossbar        |                    |
+|       |       | register                                                   |                    |
++-------+-------+------------------------------------------------------------+--------------------+
+| 2     | slice | source arbitration and reservation, tag macro address      | tag read           |
++-------+-------+------------------------------------------------------------+--------------------+
+| 3     | slice | tag compare, hit way, data and check-bit macro address,    | data and check     |
+|       |       | release of unused reservations                             | read               |
++-------+-------+------------------------------------------------------------+--------------------+
+| 4     | slice | data and check words, syndrome, new tag word into the tag  |                    |
+|       |       | write-back register                                        |                    |
++-------+-------+------------------------------------------------------------+--------------------+
+| 5     | slice | correction, merge of write data and new check byte, data   | tag write          |
+|       |       | write-back register, slice response register               |                    |
++-------+-------+------------------------------------------------------------+--------------------+
+| 6     | top   | response crossbar skid register                            | data and check     |
+|       |       |                                                            | write              |
++-------+-------+------------------------------------------------------------+--------------------+
+| 7     | top   | port response register                                     |                    |
++-------+-------+------------------------------------------------------------+--------------------+
+| 8     | port  | first response beat valid                                  |                    |
++-------+-------+------------------------------------------------------------+--------------------+
+
+The path from the tag macro output through the compare to the data macro address in cycle 3 is the main timing risk in a slice.
+
+5.2 Macro Phases
+----------------
+
+A slice alternates tag-phase and data-phase cycles. The tag macro reads at the end of a tag-phase cycle and writes at the end of a data-phase cycle. The data and check-bit macros read at the end of a data-phase cycle and write at the end of a tag-phase cycle. Cycle 2 of every lookup is a tag-phase cycle. A cluster request passes from the crossbar register straight to the tag address when the local queue is empty, and waits one cycle when it arrives in a data-phase cycle. All slices leave reset in the same cycle and share one phase.
+
+5.3 Write-back Registers and Bypasses
+-------------------------------------
+
+The next lookup reads the tag macro before the previous lookup's tag write. The new tag word therefore waits in the tag write-back register, and a lookup of the same set takes its tag word from that register instead of from the macro.
+
+A write's merged data word and its check word wait in the data write-back register until their write edge, and the next lookup reads the data macros before that edge. A lookup of the same line {set, way} takes the data word and the check word from the register. The check word is taken from the register whichever word the lookup addresses, because one check word covers all eight words of the line. Without this, two partial writes to one line in consecutive slots would lose the first write's bytes or its check byte.
+
+5.4 Lookup Sources
+------------------
+
+The lookup sources of a slice are given in the following table, highest priority first.
+
++----------+--------------------------------------------------------------------+
+| Priority | Source                                                             |
++==========+====================================================================+
+| 1        | fill of a line from the fill buffer                                |
++----------+--------------------------------------------------------------------+
+| 2        | replay of a held miss buffer entry                                 |
++----------+--------------------------------------------------------------------+
+| 3        | Inv from the mesh, from a queue of two entries                     |
++----------+--------------------------------------------------------------------+
+| 4        | configuration walk or reset walk                                   |
++----------+--------------------------------------------------------------------+
+| 5        | mesh request (GetS or WriteReq) from a queue of two entries, and   |
+|          | cluster request from the local queue, taken in turn when both wait |
++----------+--------------------------------------------------------------------+
+
+A cluster request that waits on a miss buffer limit stays at the head of the local queue. It does not hold back the mesh request source.
+
+5.5 Resource Reservation
+------------------------
+
+A lookup is issued in cycle 2 only when it holds every resource that any of its possible outcomes needs, so the pipeline never stalls after the tag read. Reservations that the outcome does not use are released in cycle 3. The reserved resources are given in the following table.
+
++--------------------+------------------+----------------------------------------------+
+| Resource           | Number per slice | Used by                                      |
++====================+==================+==============================================+
+| miss buffer entry  | ``MISS_ENTRIES`` | a miss, a forwarded write, an upgrade, an    |
+|                    |                  | eviction, a writeback or a held request      |
++--------------------+------------------+----------------------------------------------+
+| upgrade credit     | 2                | an upgrade or an eviction through the        |
+|                    |                  | invalidation engine                          |
++--------------------+------------------+----------------------------------------------+
+| response space     | 4 beats          | beats to a cluster port or into the fill     |
+|                    |                  | buffer                                       |
++--------------------+------------------+----------------------------------------------+
+| message space      | 2 per channel    | a message to ``mesh_tx``                     |
++--------------------+------------------+----------------------------------------------+
+| outgoing Data slot | 4                | the line of a Data message                   |
++--------------------+------------------+----------------------------------------------+
+
+5.6 Miss Buffer
+---------------
+
+The miss buffer holds ``MISS_ENTRIES`` entries in each slice. The planned value is 8 and the permitted range is 4 to 12. Every request that misses or must be held takes its own entry. The kinds of entry are given in the following table.
+
++-----------------+------------------------------------------+------------------------------------+
+| Kind            | Opened by                                | Ends when                          |
++=================+==========================================+====================================+
+| replica miss    | a cluster read that misses a replica     | its Data has been installed, or    |
+|                 | line, sending GetS                       | returned once when marked          |
++-----------------+------------------------------------------+------------------------------------+
+| forwarded write | a cluster write to a replica line,       | WriteAck arrives                   |
+|                 | sending WriteReq                         |                                    |
++-----------------+------------------------------------------+------------------------------------+
+| home miss       | a miss on a home line, sending MemRead   | MemData has been installed         |
++-----------------+------------------------------------------+------------------------------------+
+| upgrade         | a write to a read-only home line with    | the last InvAck arrives            |
+|                 | sharers                                  |                                    |
++-----------------+------------------------------------------+------------------------------------+
+| eviction        | a fill whose victim is a home line with  | the last InvAck arrives            |
+|                 | sharers                                  |                                    |
++-----------------+------------------------------------------+------------------------------------+
+| writeback       | a fill whose victim is dirty, sending    | MemWriteAck arrives                |
+|                 | MemWrite                                 |                                    |
++-----------------+------------------------------------------+------------------------------------+
+| held            | a request whose line has an open entry   | its replay                         |
++-----------------+------------------------------------------+------------------------------------+
+
+A lookup whose line matches an open entry of any kind waits behind the youngest entry of that line, even when its tag hits. The entry records a pointer to the entry that it waits on, and the youngest entry of each line carries a tail bit. When an entry ends, the entry waiting on it replays its lookup. This keeps the order of requests to one line, holds every request to a line with an open upgrade, and keeps a marked miss from taking further requests.
+
+Replica misses and forwarded writes may use at most ``MISS_ENTRIES`` - 1 entries, so one entry is always left for home lines.
+
+A fill needs no second entry. The filling entry takes on the writeback or eviction of the victim, and the requests that waited for the filled line replay once it has been installed.
+
+6. Coherence
+============
+
+6.1 Messages and Channels
+-------------------------
+
+The slice that is home for a line keeps the only directory state for it, which is the sharer vector in its tag word. Clusters and memory exchange the messages given in the following table on three virtual channels of the mesh. Type codes, flit layouts and credit rules are given in the Leie-LLC Interface Specification, section 3.
+
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| Message     | Channel      | From           | To            | Purpose                                 |
++=============+==============+================+===============+=========================================+
+| GetS        | request      | replica holder | home          | read a line                             |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| WriteReq    | request      | writer         | home          | write one 64-bit word with byte enables |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| Config      | request      | any node       | this cluster  | configuration packet                    |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| Inv         | invalidation | home           | sharer        | remove a replica                        |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| MemRead     | invalidation | home           | memory        | read a home line                        |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| MemWrite    | invalidation | home           | memory        | write back a dirty home line            |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| InvAck      | response     | sharer         | home          | Inv done                                |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| Data        | response     | home           | requester     | line for a GetS                         |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| WriteAck    | response     | home           | writer        | WriteReq done                           |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| MemData     | response     | memory         | home          | line for a MemRead                      |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| MemWriteAck | response     | memory         | home          | MemWrite done                           |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+| ConfigAck   | response     | this cluster   | Config sender | configuration done                      |
++-------------+--------------+----------------+---------------+-----------------------------------------+
+
+A message on the invalidation channel is answered only on the response channel. A response is always sunk, because its landing place was reserved when its request was sent. MemRead and MemWrite travel on the invalidation channel so that a home's memory traffic never waits behind GetS messages that depend on it. On the request channel, two busy homes that each hold the other's GetS would deadlock.
+
+``mesh_rx`` steers received messages as given in the following table.
+
++-----------------------+----------------------------------------------------+
+| Message               | Destination                                        |
++=======================+====================================================+
+| GetS, WriteReq        | slice addr[7:6], as a home line                    |
++-----------------------+----------------------------------------------------+
+| Inv                   | slice (addr[7:6] + rot_id) mod 4, as a replica     |
+|                       | line                                               |
++-----------------------+----------------------------------------------------+
+| Data, MemData         | fill buffer slot in the id field, then its slice   |
+|                       | once both halves are written                       |
++-----------------------+----------------------------------------------------+
+| WriteAck, MemWriteAck | slice and local slot in the id field               |
++-----------------------+----------------------------------------------------+
+| InvAck                | invalidation engine entry in the id field          |
++-----------------------+----------------------------------------------------+
+| Config                | configuration decoder                              |
++-----------------------+----------------------------------------------------+
+
+6.2 Reads
+---------
+
+The handling of reads is given in the following table.
+
++--------------------------------+--------------------------------------------------------------+
+| Case                           | Action                                                       |
++================================+==============================================================+
+| cluster read hit               | the line is returned                                         |
++--------------------------------+--------------------------------------------------------------+
+| cluster read miss, replica     | GetS to the home cluster, then the Data is installed as a    |
+| line                           | replica and returned. With replication disabled the Data is  |
+|                                | returned and not installed.                                  |
++--------------------------------+--------------------------------------------------------------+
+| cluster read miss, home line   | MemRead, then the MemData is installed as a clean writable   |
+|                                | home line and returned                                       |
++--------------------------------+--------------------------------------------------------------+
+| remote GetS hit at home        | Data through an outgoing slot, the requester's sharer bit is |
+|                                | set, and the line becomes read-only with its dirty bit kept  |
++--------------------------------+--------------------------------------------------------------+
+| remote GetS miss at home       | MemRead, then the line is installed read-only with the       |
+|                                | requester's bit set, and Data is sent                        |
++--------------------------------+--------------------------------------------------------------+
+
+A GetS that hits a writable home line makes it read-only again. Otherwise a later home write would be a plain write with no Inv, and the new sharer would keep the old value.
+
+6.3 Writes and Upgrades
+-----------------------
+
+The handling of writes is given in the following table.
+
++--------------------------------+--------------------------------------------------------------+
+| Case                           | Action                                                       |
++================================+==============================================================+
+| write hit, writable home line  | the word is merged, the dirty bit is set and the write is    |
+|                                | done                                                         |
++--------------------------------+--------------------------------------------------------------+
+| write hit, read-only home line | the line is upgraded. The read-only bit is cleared, the word |
+|                                | merged, the dirty bit set, the vector cleared and the old    |
+|                                | vector passed to the invalidation engine. The write is done  |
+|                                | after the last InvAck, or at once when the vector was empty. |
++--------------------------------+--------------------------------------------------------------+
+| write miss, home line          | MemRead, then the line is installed dirty with the word      |
+|                                | merged and the write is done                                 |
++--------------------------------+--------------------------------------------------------------+
+| write to a replica line, hit   | WriteReq to the home cluster, and the write is done when     |
+| or miss                        | WriteAck arrives                                             |
++--------------------------------+--------------------------------------------------------------+
+| remote WriteReq at home        | handled as a cluster write at home, and WriteAck is sent     |
+|                                | when that write is done                                      |
++--------------------------------+--------------------------------------------------------------+
+
+The home invalidates every cluster in the vector. The writer's own replica of the line, when it has one, is among them and is removed by its Inv before the WriteAck is sent. While an upgrade is open, every request for the line waits in the miss buffer and replays when the upgrade ends.
+
+6.4 Invalidation at a Replica Holder
+------------------------------------
+
+An Inv is looked up in the slice that holds the replicas of its line. The slice invalidates the line if present, marks an open replica miss for the line, and sends InvAck to the sender whether the line was present or not. Replicas are clean and may be dropped silently, so an Inv for an absent line is normal.
+
+A marked miss returns its Data once to the request that opened it and does not install it, because the home may already hold newer data. A marked miss takes no further requests. A request that waited on it replays after it ends, misses and sends its own GetS.
+
+6.5 Memory
+----------
+
+A home line is read from memory with MemRead and written back with MemWrite. Memory messages carry destination cluster 0, and the mesh steers them by address. The outgoing line of a writeback stays in its fill buffer slot until MemWriteAck arrives.
+
+6.6 Eviction
+------------
+
+A fill that needs a way evicts the victim chosen as in section 2.4. The handling of each kind of victim is given in the following table.
+
++---------------------------------+----------------------------------------------------------+
+| Victim                          | Action                                                   |
++=================================+==========================================================+
+| invalid way or replica          | dropped without a message                                |
++---------------------------------+----------------------------------------------------------+
+| clean home line without sharers | dropped without a message                                |
++---------------------------------+----------------------------------------------------------+
+| dirty home line without sharers | the line is copied to the filling entry's slot and sent  |
+|                                 | as MemWrite, and the entry becomes a writeback entry     |
+|                                 | until MemWriteAck                                        |
++---------------------------------+----------------------------------------------------------+
+| home line with sharers          | the vector goes to the invalidation engine and the way   |
+|                                 | is marked busy. The fill waits for the last InvAck and   |
+|                                 | replays, and a dirty victim is then written back as      |
+|                                 | above.                                                   |
++---------------------------------+----------------------------------------------------------+
+
+A miss searches the open entries first. A miss to a line that is being written back waits behind the writeback entry, so a re-read cannot overtake the MemWrite on the unordered mesh. The same paths empty the ways that configuration disables and serve a flush.
+
+7. Configuration
+================
+
+A Config packet addressed to this cluster sets the rotational ID, the disabled ways and replication enable, and can ask for a flush. Its fields and the reset values of the registers are given in the Leie-LLC Interface Specification, section 4. The configuration decoder handles a packet in the following steps:
+
+1. Stop. Every cluster port holds ``req_ready`` low. A newly disabled way gets no further allocation from this point. Mesh requests and Invs continue to be served.
+2. Drain. The decoder waits until every cluster request already accepted has finished and every upgrade open at the packet's arrival has ended. Requests that arrive later from the mesh, and the upgrades they open, are not waited for, so steady remote traffic cannot prolong the drain.
+3. Apply. The new rotational ID and replication enable take effect. A walk of all 64 sets then invalidates every replica when the rotational ID changed or replication was turned off, and empties the newly disabled ways. A flush walks every way, writes back dirty home lines, invalidates the sharers of home lines and drops replicas, and the ways stay enabled.
+4. Acknowledge. ConfigAck is sent to the packet's source when the walk has ended and its writebacks and invalidations have been acknowledged. The cluster ports then resume.
+
+The mesh is served during the drain because two clusters configured at the same time would otherwise each hold the other's GetS. The drain waits for every accepted cluster request, because a request accepted before a change of rotational ID was sent to the slice of the old ID, and after the change another address would hit its line.
+
+Before a reset of this block alone, the chip stops all requests to the cluster, from its cores and from other clusters, sends a Config with flush set, and waits for ConfigAck. Without these steps dirty home lines and the sharer vectors are lost, and other clusters keep replicas that no home will invalidate.
+
+8. Clocks
+=========
+
+The block has one clock port ``clk`` and no generated or asynchronous clocks. The constraints name its clock by mode as given in the following table.
+
++-----------+--------------+---------+-------------------+------------------+
+| Mode      | Clock        | Period  | Setup uncertainty | Hold uncertainty |
++===========+==============+=========+===================+==================+
+| ``func``  | ``core_clk`` | 1.0 ns  | 30 ps             | 8 ps             |
++-----------+--------------+---------+-------------------+------------------+
+| ``shift`` | ``scan_clk`` | 10.0 ns | 30 ps             | 8 ps             |
++-----------+--------------+---------+-------------------+------------------+
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with 5% OCV derates. The clock tree has an insertion delay of at most 580 ps and a skew of at most 100 ps among the port registers. Clock gates are ICG cells behind the ``leie_clock_gate`` wrapper.
+
+The port budgets of the base design and of the change order are given in the following table as external delays in mode ``func``. In mode ``shift`` every port has 4.0 ns of input and output delay. Ports are driven by a BUFx4_ASAP7_75t_R cell and loaded with 5 fF.
+
++-------------+--------+--------+------------+-------------+
+| Ports       | Input  | Output | Input, eco | Output, eco |
++=============+========+========+============+=============+
+| ``clP_*``   | 400 ps | 400 ps | 500 ps     | 400 ps      |
++-------------+--------+--------+------------+-------------+
+| ``mesh_*``  | 500 ps | 450 ps | 500 ps     | 550 ps      |
++-------------+--------+--------+------------+-------------+
+| other ports | 400 ps | 400 ps | 400 ps     | 400 ps      |
++-------------+--------+--------+------------+-------------+
+
+A slice is constrained with 600 ps of input delay and 600 ps of output delay on its signal ports. Both ends of each crossing are flops, and timing across the hierarchy is also checked flat.
+
+9. Reset
+========
+
+The reset ``rst_n`` is synchronous and active low. It is registered by two flops near its pin and by one more register stage in each slice. Its minimum length is 8 cycles, counted as clock edges that sample ``rst_n`` low. That covers the three register stages and the reset delay of the router's end of the mesh link.
+
+From the first edge that samples ``rst_n`` low, the block accepts no transfer on any port. While ``rst_n`` is low, ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` are low, and flits on ``mesh_in`` are ignored. Requests and messages in flight are lost.
+
+Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set per two cycles, which takes 128 cycles. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until the walk has ended and rises no later than cycle 140. Mesh requests that arrive during the walk wait in the input buffers.
+
+Neither end of the mesh link sends a credit pulse before cycle 8, which is later than the internal reset delay of either end. ``mesh_tx`` starts with zero credits and counts the router's pulses. ``mesh_rx`` returns one pulse for each input buffer entry of each channel, starting in cycle 8. The router's end of the link is reset with ``rst_n``, so a reset of the block also restarts the router's credit state. The procedure before a reset of this block alone is given in section 7.
+
+The strap ``strap_cluster_id`` is registered and must be stable from the start of reset.
+
+10. Modes and Scan
+==================
+
+The block has the two modes given in the following table.
+
++-----------+-------------+-----------------------+------------------+
+| Mode      | ``scan_en`` | Clock                 | Use              |
++===========+=============+=======================+==================+
+| ``func``  | 0           | ``core_clk``, 1.0 GHz | normal operation |
++-----------+-------------+-----------------------+------------------+
+| ``shift`` | 1           | ``scan_clk``, 100 MHz | scan chain shift |
++-----------+-------------+-----------------------+------------------+
+
+The design is full scan. Every flop is a muxed scan flop, built from a flop and a scan multiplexer. All resets are synchronous, so the reset logic sits in front of the scan multiplexer like any other data logic. The test enable of every clock gate is tied to ``scan_en``, so all gated clocks run during shift. The SRAM macros are not part of the chains.
+
+Each slice has four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. The top has 16 chains. Chain i enters at ``scan_in[i]``, passes through a share of the top's flops and then through chain (i mod 4) of slice (i div 4), and leaves at ``scan_out[i]``. The top's flops are shared out so that the 16 chains differ in length by at most two flops. The RTL ties ``scan_out`` low and the flow stitches the chains.
+
+11. Floorplan
+=============
+
+11.1 Main Sizes
+---------------
+
+The die is near-square and laid out around a horizontal band of top-level logic across its middle, with two slices above the band and two below. The main sizes are derived in the following table from the macro abstracts, the cell counts of section 1, an assumed 0.12 um2 per placed cell and the partition utilization of 56%. All these figures are estimates. The final die outline is recorded at RTL freeze.
+
++------------------+--------------+----------------------------------------------------------+
+| Quantity         | Value        | Derivation                                               |
++==================+==============+==========================================================+
+| slice macro area | 7,876 um2    | 33.25 x 46.8 (tag) + 4 x 16.72 x 84.0 (data) + 16.72 x   |
+|                  |              | 42.0 (check bits)                                        |
++------------------+--------------+----------------------------------------------------------+
+| slice cell area  | 2,640 um2    | 22,000 x 0.12                                            |
++------------------+--------------+----------------------------------------------------------+
+| slice area       | 18,780 um2   | (7,876 + 2,640) / 0.56                                   |
++------------------+--------------+----------------------------------------------------------+
+| slice outline    | 137 x 137 um | square of the slice area, which also holds the tag and a |
+|                  |              | data macro stacked along one edge (132.8 um)             |
++------------------+--------------+----------------------------------------------------------+
+| band height      | 51 um        | fill buffer macro height 46.8 um and a keep-out of 2 um  |
+|                  |              | on each side                                             |
++------------------+--------------+----------------------------------------------------------+
+| band content     | 5,032 um2    | 16,000 x 0.12 + 2 x 33.25 x 46.8, about 34% of the band  |
++------------------+--------------+----------------------------------------------------------+
+| die width        | 294 um       | 2 x 137 + 10 (centre channel) + 10 (east channel)        |
++------------------+--------------+----------------------------------------------------------+
+| die height       | 325 um       | 2 x 137 + 51                                             |
++------------------+--------------+----------------------------------------------------------+
+| die area         | 0.096 mm2    | 294 x 325 um                                             |
++------------------+--------------+----------------------------------------------------------+
+
+Utilization is the area of the standard cells and macros of a partition divided by its core area. The band's utilization is not a target.
+
+11.2 Arrangement
+----------------
+
+The slices are placed as four copies of one layout, so that each faces the band with the same edge and its inner corner meets the band beside the centre channel. Their places are given in the following table.
+
++-------+------------+-------------+-----------+------------+
+| Slice | Place      | Orientation | Band edge | Inner edge |
++=======+============+=============+===========+============+
+| 0     | south-west | R0          | north     | east       |
++-------+------------+-------------+-----------+------------+
+| 1     | south-east | MY          | north     | west       |
++-------+------------+-------------+-----------+------------+
+| 2     | north-west | MX          | south     | east       |
++-------+------------+-------------+-----------+------------+
+| 3     | north-east | R180        | south     | west       |
++-------+------------+-------------+-----------+------------+
+
+The west slices meet the west edge. The centre channel between the west and east slices is 10 um wide. The east slices are set 10 um in from the east edge, and that channel is kept free for the change order. Plain top channels are at most 10 um wide and hold only wires and buffers.
+
+11.3 Slice Macros
+-----------------
+
+In a slice the macros line the two outer edges, and the logic lines the band edge and the inner edge. The macros are placed as given in the following table, in the frame of slice 0, whose outer edges are south and west. A macro in orientation R0 has its pins on its west edge.
+
++------------+--------------------------------------+-------------+--------------------------------+
+| Macro      | Place                                | Orientation | Pins                           |
++============+======================================+=============+================================+
+| tag        | west edge, north end, next to the    | MY          | east, toward the compare logic |
+|            | band-edge logic                      |             |                                |
++------------+--------------------------------------+-------------+--------------------------------+
+| data 0     | west edge, south end                 | MY          | east, into a 10 um channel     |
++------------+--------------------------------------+-------------+--------------------------------+
+| data 1     | south edge, first pair               | MY          | east, into the pair's 10 um    |
+|            |                                      |             | channel                        |
++------------+--------------------------------------+-------------+--------------------------------+
+| data 2     | south edge, first pair               | R0          | west, into the pair's channel  |
++------------+--------------------------------------+-------------+--------------------------------+
+| data 3     | south edge, second pair              | MY          | east, into the pair's 10 um    |
+|            |                                      |             | channel                        |
++------------+--------------------------------------+-------------+--------------------------------+
+| check bits | south edge, second pair              | R0          | west, into the pair's channel  |
++------------+--------------------------------------+-------------+--------------------------------+
+
+Each macro has a standard-cell keep-out of 2 um. The macros along the south edge take 115.6 um of the slice width, which leaves a strip of about 21 um along the inner edge for logic. The tag macro is the macro nearest the compare logic. The slice pins lie on the band edge next to the inner corner, on M3 and M5. A slice routes on M1 to M6 and its macros block M1 to M4, so slice wires pass over the macros on M5 and M6.
+
+11.4 Band and Pins
+------------------
+
+The band holds all top-level logic. The registers of ports 2 and 3 sit at its west end, the crossbars at its centre, and the fill buffer macros, the invalidation engine and the mesh interface in its east half, with the mesh registers at the east end. The two fill buffer macros stand as a mirrored pair (MY and R0) with their pins facing a shared 10 um channel. The top routes on M1 to M7, so it crosses a slice only on M7.
+
+The pins of the base design are placed as given in the following table.
+
++--------------------------------+-------+--------------------------------------------+--------------------------+
+| Ports                          | Edge  | Place                                      | Layers                   |
++================================+=======+============================================+==========================+
+| ``cl0_*``, ``cl1_*``           | south | centred on the centre channel, port 0 to   | M3 and M5 in the         |
+|                                |       | the west and port 1 to the east            | channel, M7 over the     |
+|                                |       |                                            | slices                   |
++--------------------------------+-------+--------------------------------------------+--------------------------+
+| ``clk``, ``rst_n``             | south | in the centre channel between ports 0 and  | M5                       |
+|                                |       | 1                                          |                          |
++--------------------------------+-------+--------------------------------------------+--------------------------+
+| ``cl2_*``, ``cl3_*``           | west  | within the band, port 2 in its south half  | M4 and M6                |
+|                                |       | and port 3 in its north half               |                          |
++--------------------------------+-------+--------------------------------------------+--------------------------+
+| ``strap_cluster_id``,          | west  | within the band, beside ports 2 and 3      | M4 and M6                |
+| ``scan_en``, ``scan_in``,      |       |                                            |                          |
+| ``scan_out``                   |       |                                            |                          |
++--------------------------------+-------+--------------------------------------------+--------------------------+
+| ``mesh_*``                     | north | above slice 3, packed westward from the    | M7                       |
+|                                |       | east edge                                  |                          |
++--------------------------------+-------+--------------------------------------------+--------------------------+
+
+Ports 0 and 1 reach the band through the centre channel, helped by M7 over the south slices. The mesh pins reach the band on M7 over slice 3.
+
+11.5 Change Order
+-----------------
+
+In the change order the mesh pins move to the north half of the east edge, in the router's pin order. They are packed from the centre of the east edge northward, first along the band and then beside the east channel, because wires that leave the edge beside slice 3 can only run south inside the 10 um channel. The channel gives room for the new buffers, and the mesh registers at the east end of the band keep the new wires short. The RTL, partitions, flops, floorplan, power grid and clock tree stay frozen, and at most 10% of the top-level cells are added, resized or moved.
+
+12. Power
+=========
+
+Each level has its own grid as given in the following table.
+
++----------------+------------------------------------------+----------------------------------------------+
+| Level          | Layers                                   | Connection                                   |
++================+==========================================+==============================================+
+| ``leie_slice`` | M1 and M2 rails along the rows, straps   | supply pins on M6, macro supply pins on M4   |
+|                | on M5 and M6                             | joined from M5                               |
++----------------+------------------------------------------+----------------------------------------------+
+| ``leie_llc``   | band rails and straps as in a slice,     | joins the slices from M7 onto their M6 pins  |
+|                | straps on M7, M8 and M9                  |                                              |
++----------------+------------------------------------------+----------------------------------------------+
+
+The block is fed from the chip's bump array. The bumps of each rail lie on a 40 um grid, staggered by 20 um in both directions against the other rail, and each bump is modelled as the source points on the M9 straps under its 16 um pad. On the estimated outline this gives about 50 bumps per rail.
+
+The static drop limit of 2% per rail is shared between the levels, because their drops add. The top is allowed 1.6% and a slice 0.4%. For drop analysis the macros draw the power given in the following table, and the logic draws the power of the workload run's activity.
+
++-----------------+------------+-------+--------+
+| Macro           | Power each | Count | Total  |
++=================+============+=======+========+
+| fakeram_256x128 | 6 mW       | 16    | 96 mW  |
++-----------------+------------+-------+--------+
+| fakeram7_64x256 | 4 mW       | 6     | 24 mW  |
++-----------------+------------+-------+--------+
+| fakeram_256x64  | 3.5 mW     | 4     | 14 mW  |
++-----------------+------------+-------+--------+
+| all macros      |            | 26    | 134 mW |
++-----------------+------------+-------+--------+
+
+The macros alone draw about 1.4 W/mm2 on the estimated die, so the top grid needs wide M8 and M9 straps.
+
+13. Sign-off Configuration
+==========================
+
+The sign-off configurations are given in the following table.
+
++------------------+----------------+---------+------------------------------------------------------+
+| Configuration    | Level          | Variant | Scope                                                |
++==================+================+=========+======================================================+
+| ``leie_slice``   | ``leie_slice`` | base    | one hardened slice                                   |
++------------------+----------------+---------+------------------------------------------------------+
+| ``leie_llc``     | ``leie_llc``   | base    | the top with four slices                             |
++------------------+----------------+---------+------------------------------------------------------+
+| ``leie_llc-eco`` | ``leie_llc``   | ``eco`` | the change order, with its own [frozen] table and    |
+|                  |                |         | the eco port budgets of section 8                    |
++------------------+----------------+---------+------------------------------------------------------+
+
+Every configuration uses the clocks ``core_clk`` in mode ``func`` and ``scan_clk`` in mode ``shift``. The locked limits hold the clocks by mode, the cell ceilings (44,000 for a slice and 32,000 for the top's own logic), the top's port budgets, the drop limits, the routing layers, the macro powers and two goals on the workload run. The workload run prints ``FIGURE peak_gbps`` and ``FIGURE hit_latency_cycles``, whose goals follow from the throughput and latency in the Leie-LLC Interface Specification, section 2.5. The project's own scripts measure utilization, skew at the port registers, clock insertion delay, the SLVT share (at most 32% of cells), flat timing across the hierarchy, the scan shift through every chain and the four-state reset simulation.
+
+14. Findings of the Protocol Models
+===================================
+
+The results of the message model and the slice pipeline model, the decisions they required and what each model leaves out are recorded in the documentation of the protocol models.
