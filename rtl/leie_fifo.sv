@@ -38,9 +38,13 @@ module leie_fifo #(
       .gated_clk   (entry_clk)
     );
 
+    logic [WIDTH-1:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
+      stored <= push_data;
     end
+
+    assign entry[i] = stored;
   end
 
   // pointers

@@ -1,0 +1,46 @@
+# ============================================================================
+# leie_slice.toml - sign-off configuration of leie_slice
+# ============================================================================
+
+include = "signoff/leie_slice.limits.toml"
+design  = "designs/leie_slice.json"
+
+[files]
+synth = "build/flow/leie_slice/results/asap7/leie_slice/base/1_2_yosys.v"
+odb   = "build/flow/leie_slice/results/asap7/leie_slice/base/6_final.odb"
+gds   = "build/flow/leie_slice/results/asap7/leie_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/leie_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/leie_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"

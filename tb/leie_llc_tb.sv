@@ -1,0 +1,1312 @@
+// ============================================================================
+// leie_llc_tb.sv - self-checking top-level testbench of Leie-LLC
+// ============================================================================
+
+module leie_llc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import leie_pkg::*;
+  import leie_tb_pkg::*;
+  import leie_ref_model_pkg::*;
+  import leie_cluster_port_pkg::*;
+  import leie_mesh_model_pkg::*;
+
+  // ==========================================================================
+  // Clock, reset, straps and scan
+  // ==========================================================================
+  real          period_ns;
+  logic         clk;
+  logic         rst_n;
+  logic [4:0]   strap_cluster_id;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  // ==========================================================================
+  // Cluster ports
+  // ==========================================================================
+  logic         req_valid [4];
+  logic         req_ready [4];
+  logic [39:0]  req_addr [4];
+  logic [1:0]   req_op [4];
+  logic [63:0]  req_wdata [4];
+  logic [7:0]   req_be [4];
+  logic [5:0]   req_tag [4];
+  logic         rsp_valid [4];
+  logic         rsp_ready [4];
+  logic [255:0] rsp_data [4];
+  logic [5:0]   rsp_tag [4];
+  logic         rsp_last [4];
+  logic [1:0]   rsp_status [4];
+
+  // ==========================================================================
+  // Mesh link
+  // ==========================================================================
+  logic         mesh_out_valid;
+  logic [287:0] mesh_out_flit;
+  logic [2:0]   mesh_out_credit;
+  logic         mesh_in_valid;
+  logic [287:0] mesh_in_flit;
+  logic [2:0]   mesh_in_credit;
+
+  leie_llc dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .strap_cluster_id (strap_cluster_id),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .cl0_req_valid    (req_valid[0]),
+    .cl0_req_ready    (req_ready[0]),
+    .cl0_req_addr     (req_addr[0]),
+    .cl0_req_op       (req_op[0]),
+    .cl0_req_wdata    (req_wdata[0]),
+    .cl0_req_be       (req_be[0]),
+    .cl0_req_tag      (req_tag[0]),
+    .cl0_rsp_valid    (rsp_valid[0]),
+    .cl0_rsp_ready    (rsp_ready[0]),
+    .cl0_rsp_data     (rsp_data[0]),
+    .cl0_rsp_tag      (rsp_tag[0]),
+    .cl0_rsp_last     (rsp_last[0]),
+    .cl0_rsp_status   (rsp_status[0]),
+    .cl1_req_valid    (req_valid[1]),
+    .cl1_req_ready    (req_ready[1]),
+    .cl1_req_addr     (req_addr[1]),
+    .cl1_req_op       (req_op[1]),
+    .cl1_req_wdata    (req_wdata[1]),
+    .cl1_req_be       (req_be[1]),
+    .cl1_req_tag      (req_tag[1]),
+    .cl1_rsp_valid    (rsp_valid[1]),
+    .cl1_rsp_ready    (rsp_ready[1]),
+    .cl1_rsp_data     (rsp_data[1]),
+    .cl1_rsp_tag      (rsp_tag[1]),
+    .cl1_rsp_last     (rsp_last[1]),
+    .cl1_rsp_status   (rsp_status[1]),
+    .cl2_req_valid    (req_valid[2]),
+    .cl2_req_ready    (req_ready[2]),
+    .cl2_req_addr     (req_addr[2]),
+    .cl2_req_op       (req_op[2]),
+    .cl2_req_wdata    (req_wdata[2]),
+    .cl2_req_be       (req_be[2]),
+    .cl2_req_tag      (req_tag[2]),
+    .cl2_rsp_valid    (rsp_valid[2]),
+    .cl2_rsp_ready    (rsp_ready[2]),
+    .cl2_rsp_data     (rsp_data[2]),
+    .cl2_rsp_tag      (rsp_tag[2]),
+    .cl2_rsp_last     (rsp_last[2]),
+    .cl2_rsp_status   (rsp_status[2]),
+    .cl3_req_valid    (req_valid[3]),
+    .cl3_req_ready    (req_ready[3]),
+    .cl3_req_addr     (req_addr[3]),
+    .cl3_req_op       (req_op[3]),
+    .cl3_req_wdata    (req_wdata[3]),
+    .cl3_req_be       (req_be[3]),
+    .cl3_req_tag      (req_tag[3]),
+    .cl3_rsp_valid    (rsp_valid[3]),
+    .cl3_rsp_ready    (rsp_ready[3]),
+    .cl3_rsp_data     (rsp_data[3]),
+    .cl3_rsp_tag      (rsp_tag[3]),
+    .cl3_rsp_last     (rsp_last[3]),
+    .cl3_rsp_status   (rsp_status[3]),
+    .mesh_out_valid   (mesh_out_valid),
+    .mesh_out_flit    (mesh_out_flit),
+    .mesh_out_credit  (mesh_out_credit),
+    .mesh_in_valid    (mesh_in_valid),
+    .mesh_in_flit     (mesh_in_flit),
+    .mesh_in_credit   (mesh_in_credit)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  leie_ref_model    model;
+  leie_cluster_port port [4];
+  leie_mesh_model   mesh;
+  bit               started;
+  bit               stopping;
+  longint           stop_at;
+  longint           cycle_limit;
+  string            test_name;
+  int               seed;
+  logic [4:0]       our;
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // ==========================================================================
+  // One cycle of the bench
+  // ==========================================================================
+  // Every output is sampled before any input is chosen, in a fixed order,
+  // so that a handshake and a reset in one cycle are seen alike by all.
+  // The cycle count moves on at the clock edge, so the test steps, which
+  // run at the falling edge, always see the cycle that is in progress.
+  always @(posedge clk) begin
+    if (started) begin
+      for (int p = 0; p < 4; p++) begin
+        port[p].sample(req_ready[p], rsp_valid[p], rsp_data[p], rsp_tag[p], rsp_last[p], rsp_status[p]);
+      end
+      mesh.sample(mesh_out_valid, mesh_out_flit, mesh_in_credit);
+      mesh.step();
+
+      if (model.in_reset(model.now + 1) && !model.in_reset(model.now)) begin
+        mesh.begin_reset();
+        for (int p = 0; p < 4; p++) begin
+          port[p].begin_reset();
+        end
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        port[p].drive();
+        req_valid[p] <= port[p].req_valid;
+        req_addr[p]  <= port[p].req_addr;
+        req_op[p]    <= port[p].req_op;
+        req_wdata[p] <= port[p].req_wdata;
+        req_be[p]    <= port[p].req_be;
+        req_tag[p]   <= port[p].req_tag;
+        rsp_ready[p] <= port[p].rsp_ready;
+      end
+      mesh.drive();
+      mesh_in_valid   <= mesh.in_valid;
+      mesh_in_flit    <= mesh.in_flit;
+      mesh_out_credit <= mesh.out_credit;
+      rst_n           <= !model.in_reset(model.now + 1);
+
+      watchdog();
+      model.now++;
+    end
+  end
+
+  function automatic bit all_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (!port[p].idle()) begin
+        return 1'b0;
+      end
+    end
+    return mesh.idle();
+  endfunction
+
+  function automatic string busy_text();
+    string text;
+    text = "";
+    for (int p = 0; p < 4; p++) begin
+      text = {text, $sformatf("port %0d queued %0d outstanding %0d; ", p, port[p].queue.size(), port[p].outstanding)};
+    end
+    return {text, $sformatf("mesh waiting %0d network %0d; ", mesh.waiting.size(), mesh.network.size()),
+            model.busy_reason()};
+  endfunction
+
+  function automatic void watchdog();
+    if (!stopping && !all_idle() && (model.now - model.last_progress > QUIET_LIMIT)) begin
+      model.fail($sformatf("watchdog: nothing moved for %0d cycles (%s)", QUIET_LIMIT, busy_text()));
+    end
+    if (!stopping && (model.now > cycle_limit)) begin
+      model.fail($sformatf("watchdog: test still running after %0d cycles", cycle_limit));
+    end
+    if (!stopping && (model.errors > 0)) begin
+      stopping = 1'b1;
+      stop_at  = model.now + 40;
+    end
+    if (stopping && (model.now >= stop_at)) begin
+      $display("FIGURE cycles %0d", model.now);
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_for(string what, int limit);
+    longint start;
+    start = model.now;
+    while (!all_idle()) begin
+      if (model.now - start > limit) begin
+        model.fail($sformatf("%s: not done after %0d cycles (%s)", what, limit, busy_text()));
+        tick(100);
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // idle with all credits back
+  task automatic settle(string what, int limit = 20000);
+    longint start;
+    int     quiet;
+    wait_for(what, limit);
+    start = model.now;
+    quiet = 0;
+    while (quiet < 16) begin
+      quiet = (all_idle() && mesh.credits_home()) ? quiet + 1 : 0;
+      if (model.now - start > 200) begin
+        if (!all_idle()) begin
+          wait_for(what, limit);
+          start = model.now;
+        end else begin
+          model.fail($sformatf("%s: block holds credits %0d %0d %0d of %0d %0d %0d after going idle", what,
+                               mesh.credit_in[0], mesh.credit_in[1], mesh.credit_in[2], mesh.credit_learned[0],
+                               mesh.credit_learned[1], mesh.credit_learned[2]));
+          return;
+        end
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_ports(string what, int limit = 20000);
+    longint start;
+    bit     busy;
+    start = model.now;
+    do begin
+      busy = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        busy |= !port[p].idle();
+      end
+      if (busy && (model.now - start > limit)) begin
+        model.fail($sformatf("%s: ports not done after %0d cycles (%s)", what, limit, busy_text()));
+        return;
+      end
+      if (busy) begin
+        tick();
+      end
+    end while (busy);
+  endtask
+
+  function automatic request_t make_request(logic [39:0] addr, logic [1:0] op, logic [63:0] wdata, logic [7:0] be,
+                                            int delay = 0);
+    request_t r;
+    r.addr       = addr;
+    r.op         = op;
+    r.wdata      = wdata;
+    r.be         = be;
+    r.delay      = delay;
+    r.probe      = 1'b0;
+    r.not_before = 0;
+    return r;
+  endfunction
+
+  task automatic read(int p, logic [39:0] addr, logic [1:0] op = OP_READ);
+    port[p].push(make_request(addr, op, random_word(), 8'($urandom)));
+  endtask
+
+  task automatic write(int p, logic [39:0] addr, logic [63:0] wdata, logic [7:0] be = 8'hff);
+    port[p].push(make_request(addr, OP_WRITE, wdata, be));
+  endtask
+
+  task automatic read_wait(int p, logic [39:0] addr);
+    read(p, addr);
+    wait_ports("read");
+  endtask
+
+  task automatic write_wait(int p, logic [39:0] addr, logic [63:0] wdata, logic [7:0] be = 8'hff);
+    write(p, addr, wdata, be);
+    wait_ports("write");
+  endtask
+
+  // two ports, fixed gap
+  task automatic pair(int first, request_t a, int second, request_t b, int gap);
+    longint at;
+    at           = model.now + 4;
+    a.not_before = at;
+    b.not_before = at + gap;
+    port[first].push(a);
+    port[second].push(b);
+    wait_ports("pair");
+  endtask
+
+  task automatic reset_block(int length, int delay = 1);
+    model.schedule_reset(model.now + 1 + delay, length);
+    while (model.now < model.reset_until) begin
+      tick();
+    end
+  endtask
+
+  task automatic configure(logic [1:0] rotation, logic [3:0] ways, bit replication, bit flush,
+                           logic [4:0] source = 5'd1);
+    model.send_config({flush, replication, ways, rotation}, (source == our) ? source + 5'd1 : source);
+    wait_for("configuration", CONFIG_LIMIT + 4000);
+  endtask
+
+  // ports open, settings known
+  task automatic start_block();
+    while (model.age(model.now) < INIT_LIMIT) begin
+      tick();
+    end
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+    settle("start");
+  endtask
+
+  function automatic logic [39:0] home_line(int upper, int set, int select, int word = 0);
+    return make_address(upper, int'(our), set, select, word);
+  endfunction
+
+  function automatic logic [39:0] replica_line(int home, int upper, int set, int select, int word = 0);
+    return make_address(upper, home, set, select, word);
+  endfunction
+
+  // other clusters by index
+  function automatic int other(int index);
+    int cluster;
+    cluster = index % (CLUSTERS - 1);
+    return (cluster >= int'(our)) ? cluster + 1 : cluster;
+  endfunction
+
+  // ==========================================================================
+  // Random port traffic
+  // ==========================================================================
+  function automatic request_t random_request(int p, int home_percent);
+    logic [39:0] addr;
+    longint      line;
+    int          word;
+    int          choice;
+    request_t    r;
+    if ((model.replica_pool.size() == 0) || ($urandom_range(99) < 32'(home_percent))) begin
+      addr = model.home_pool[$urandom_range(model.home_pool.size() - 1)];
+    end else begin
+      addr = model.replica_pool[$urandom_range(model.replica_pool.size() - 1)];
+    end
+    line   = line_key(addr);
+    choice = int'($urandom_range(99));
+    word   = -1;
+    if (choice < 35) begin
+      for (int i = 0; i < 8; i++) begin
+        if (model.owner_of((line << 3) + i) == p) begin
+          word = i;
+        end
+      end
+    end
+    addr[5:0] = 6'($urandom);
+    if (word >= 0) begin
+      addr[5:3] = 3'(word);
+      addr[2:0] = 3'b0;
+      r = make_request(addr, OP_WRITE, random_word(), mesh.random_be());
+    end else if (choice < 50) begin
+      r = make_request(addr, OP_FETCH, random_word(), '0);
+    end else if (choice < 52) begin
+      r = make_request(addr, 2'd3, random_word(), '0);
+    end else begin
+      r = make_request(addr, OP_READ, random_word(), '0);
+    end
+    r.delay = random_range(0, 3);
+    return r;
+  endfunction
+
+  task automatic port_traffic(int cycles, int rate, int home_percent = 60);
+    repeat (cycles) begin
+      for (int p = 0; p < 4; p++) begin
+        if ((port[p].queue.size() < 3) && ($urandom_range(99) < 32'(rate))) begin
+          port[p].push(random_request(p, home_percent));
+        end
+      end
+      tick();
+    end
+  endtask
+
+  task automatic set_ready(int percent);
+    for (int p = 0; p < 4; p++) begin
+      port[p].ready_percent = percent;
+    end
+  endtask
+
+  // read back the pools
+  task automatic sweep();
+    foreach (model.home_pool[i]) begin
+      read(int'($urandom_range(3)), model.home_pool[i]);
+    end
+    foreach (model.replica_pool[i]) begin
+      read(int'($urandom_range(3)), model.replica_pool[i]);
+    end
+    settle("sweep");
+  endtask
+
+  // ==========================================================================
+  // Workload: sustained hits, hit latency, then mixed traffic
+  // ==========================================================================
+  task automatic test_workload();
+    logic [39:0] line;
+    longint      bytes;
+    longint      window;
+    int          worst;
+    int          count;
+    request_t    r;
+    start_block();
+
+    // warm-up, one slice per port
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 16; s++) begin
+        read(p, home_line(1, s, p));
+      end
+      for (int s = 0; s < 2; s++) begin
+        read(p, replica_line(other(our + 3 + s), 2, 40 + s, p));
+      end
+    end
+    settle("warm-up");
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 16; s++) begin
+        model.resident[line_key(home_line(1, s, p))] = 1'b1;
+      end
+      for (int s = 0; s < 2; s++) begin
+        model.resident[line_key(replica_line(other(our + 3 + s), 2, 40 + s, p))] = 1'b1;
+      end
+    end
+
+    // sustained reads, one slice per port
+    set_ready(100);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 700; i++) begin
+        r = make_request(home_line(1, i % 16, p, i % 8), (i % 3 == 0) ? OP_FETCH : OP_READ, '0, '0);
+        port[p].push(r);
+      end
+    end
+    window = 1000;
+    for (int p = 0; p < 4; p++) begin
+      port[p].window_from = model.now + 200;
+      port[p].window_to   = model.now + 200 + window;
+    end
+    settle("sustained reads");
+    bytes = 0;
+    for (int p = 0; p < 4; p++) begin
+      bytes += port[p].window_bytes;
+    end
+    $display("FIGURE peak_gbps %0.1f", real'(bytes) / real'(window));
+
+    // uncontended hits, both phases
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          line = (round == 0) ? home_line(1, 3 + phase, p, phase) : replica_line(other(our + 3 + phase), 2, 40 + phase, p);
+          r            = make_request(line, OP_READ, '0, '0);
+          r.probe      = 1'b1;
+          r.not_before = model.now + 4 + ((model.now + 4 + phase) % 2);
+          port[p].push(r);
+          wait_ports("hit probe");
+          tick(12);
+        end
+      end
+    end
+    worst = 0;
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      worst = (port[p].worst_probe > worst) ? port[p].worst_probe : worst;
+      count += port[p].probes;
+      if (!port[p].probe_phase[0] || !port[p].probe_phase[1]) begin
+        model.fail($sformatf("port %0d: hit probes did not cover both cycle phases", p));
+      end
+    end
+    if (count != 16) begin
+      model.fail($sformatf("%0d hit probes measured, 16 issued", count));
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    model.resident.delete();
+
+    // mixed traffic, conflicting sets
+    model.home_pool.delete();
+    model.replica_pool.delete();
+    for (int i = 0; i < 24; i++) begin
+      model.home_pool.push_back(home_line(8 + i, 20 + (i % 3), i % 4));
+    end
+    for (int i = 0; i < 6; i++) begin
+      model.home_pool.push_back(home_line(40 + i, 20, 0));
+    end
+    for (int i = 0; i < 20; i++) begin
+      model.replica_pool.push_back(replica_line(other(our + 1 + (i % 3)), 9 + i, 20 + (i % 2), i % 4));
+    end
+    set_ready(70);
+    for (int p = 0; p < 4; p++) begin
+      port[p].gap_max = 2;
+    end
+    mesh.cluster_rate    = 60;
+    mesh.home_write_rate = 25;
+    mesh.home_probe_rate = 4;
+    mesh.traffic_on      = 1'b1;
+    port_traffic(3000, 60);
+    mesh.traffic_on = 1'b0;
+    settle("mixed traffic");
+    set_ready(100);
+    sweep();
+  endtask
+
+  // ==========================================================================
+  // Second random run: few sets, many evictions, slow and reordering mesh
+  // ==========================================================================
+  task automatic test_random();
+    start_block();
+    for (int i = 0; i < 20; i++) begin
+      model.home_pool.push_back(home_line(3 + i, 7 + (i % 2), (i / 2) % 4));
+    end
+    for (int i = 0; i < 12; i++) begin
+      model.replica_pool.push_back(replica_line(other(our + 5 + (i % 4)), 3 + i, 7 + (i % 2), i % 4));
+    end
+    set_ready(60);
+    mesh.reorder_percent       = 90;
+    mesh.delay_max             = 40;
+    model.memory_delay_max     = 60;
+    model.home_delay_max       = 60;
+    model.ack_delay_max        = 60;
+    mesh.cluster_rate          = 120;
+    mesh.cluster_write_percent = 40;
+    mesh.home_write_rate       = 40;
+    mesh.home_probe_rate       = 10;
+    mesh.traffic_on            = 1'b1;
+    port_traffic(2500, 50, 55);
+    mesh.cluster_low  = 0;
+    mesh.cluster_high = 3;
+    port_traffic(1500, 70, 70);
+    mesh.traffic_on = 1'b0;
+    settle("random traffic");
+    sweep();
+  endtask
+
+  // ==========================================================================
+  // R2 and the SRAM models: merged writes from two ports, writes replace
+  // ==========================================================================
+  task automatic test_write_merge();
+    logic [39:0] line;
+    logic [63:0] value;
+    int          second;
+    start_block();
+    for (int s = 0; s < 4; s++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        line = (kind == 0) ? home_line(5, 10 + s, s) : replica_line(other(our + 7), 5, 10 + s, s);
+        read_wait(s, line);
+        write_wait(s, line, random_word());
+        for (int gap = 0; gap < 4; gap++) begin
+          second = (s + 1 + gap) % 4;
+
+          // same word, bytes 0-3 and 4-7
+          pair(s, make_request(line, OP_WRITE, random_word(), 8'h0f), second,
+               make_request(line, OP_WRITE, random_word(), 8'hf0), gap);
+          read(s, line);
+          read(second, line);
+          read((second + 1) % 4, line);
+          wait_ports("same word");
+
+          // same macro, bytes 0-7 and 8-15
+          pair(s, make_request({line[39:6], 6'd0}, OP_WRITE, random_word(), 8'h3c), second,
+               make_request({line[39:6], 6'd8}, OP_WRITE, random_word(), 8'hff), gap);
+          read(second, line);
+          read(s, line);
+          wait_ports("same macro");
+
+          // other macro, bytes 0-7 and 16-23, then a read straight after
+          pair(s, make_request({line[39:6], 6'd0}, OP_WRITE, random_word(), 8'hff), second,
+               make_request({line[39:6], 6'd16}, OP_WRITE, random_word(), 8'hc3), gap);
+          read(s, line);
+          wait_ports("other macro");
+
+          // one port, back to back, then a read in the next cycle
+          write(s, {line[39:6], 6'd40}, random_word(), 8'h01);
+          write(s, {line[39:6], 6'd40}, random_word(), 8'h80);
+          write(s, {line[39:6], 6'd48}, random_word(), 8'hff);
+          read(s, line);
+          wait_ports("one port");
+        end
+      end
+    end
+
+    // writes replace whole words
+    line = home_line(6, 30, 2);
+    for (int w = 0; w < 8; w++) begin
+      value = (w % 2 == 0) ? 64'hffff_ffff_ffff_ffff : 64'haaaa_5555_aaaa_5555;
+      write(w % 4, {line[39:6], 3'(w), 3'b0}, value);
+    end
+    wait_ports("ones");
+    for (int w = 0; w < 8; w++) begin
+      value = (w % 2 == 0) ? 64'h0 : 64'h5555_aaaa_5555_aaaa;
+      write(w % 4, {line[39:6], 3'(w), 3'b0}, value);
+    end
+    wait_ports("zeros");
+    read_wait(1, line);
+
+    // complementary tags in one set
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        line = home_line((i % 2 == 0) ? 21'h1f_ffff - i : i, 33, 1);
+        if (round == 1) begin
+          write(i % 4, line, random_word());
+        end else begin
+          read(i % 4, line);
+        end
+        wait_ports("tag rewrite");
+      end
+    end
+    settle("write merge");
+  endtask
+
+  // ==========================================================================
+  // R3: evictions of home lines with sharers, dirty eviction and re-read
+  // ==========================================================================
+  task automatic test_eviction();
+    logic [39:0] lines [6];
+    start_block();
+
+    // Every line of the set is shared, so that every victim has sharers.
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        lines[i] = home_line(12 + i, 17 + round, round);
+        void'(model.cluster_request(other(9 + i), lines[i], 1'b0, '0, '0));
+        void'(model.cluster_request(other(20 + i), lines[i], 1'b0, '0, '0));
+      end
+      settle("sharers");
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        for (int i = 0; i < 6; i++) begin
+          read(i % 4, lines[i]);
+          wait_ports("fill");
+        end
+        for (int i = 0; i < 6; i++) begin
+          write((i + 1) % 4, lines[(i + repeat_count) % 6], random_word());
+          wait_ports("write after eviction");
+          void'(model.cluster_request(other(9 + i), lines[i], 1'b0, '0, '0));
+        end
+        settle("eviction round");
+      end
+    end
+
+    // dirty eviction, then re-read
+    model.memory_delay_min = 30;
+    model.memory_delay_max = 120;
+    mesh.delay_max         = 60;
+    mesh.reorder_percent   = 100;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        lines[i] = home_line(30 + i, 25 + round, 3 - round);
+        write(i % 4, lines[i], random_word());
+        wait_ports("dirty");
+      end
+      for (int i = 0; i < 6; i++) begin
+        read((i + 2) % 4, lines[i]);
+      end
+      wait_ports("re-read");
+      for (int i = 0; i < 6; i++) begin
+        write(i % 4, lines[5 - i], random_word(), 8'h81);
+        read((i + 1) % 4, lines[5 - i]);
+      end
+      settle("dirty eviction");
+    end
+    if (model.seen_kind[MSG_MEM_WRITE] == 0) begin
+      model.fail("no dirty line was written back");
+    end
+    if (model.seen_kind[MSG_INV] == 0) begin
+      model.fail("no home line with sharers was evicted");
+    end
+  endtask
+
+  // ==========================================================================
+  // R4 and R8: upgrades after a GetS, more upgrades than engine entries
+  // ==========================================================================
+  task automatic test_upgrade();
+    logic [39:0] line;
+    logic [39:0] shared [12];
+    int          earlier;
+    start_block();
+
+    // home write, remote GetS, home write
+    for (int i = 0; i < 8; i++) begin
+      line = home_line(7, 3 + i, i % 4, i % 8);
+      write_wait(i % 4, line, random_word());
+      void'(model.cluster_request(other(9 + i), line, 1'b0, '0, '0));
+      settle("GetS");
+      earlier = model.seen_inv_by_line.exists(line_key(line)) ? model.seen_inv_by_line[line_key(line)] : 0;
+      write_wait((i + 1) % 4, {line[39:6], 3'((i + 1) % 8), 3'b0}, random_word());
+      if ((model.seen_inv_by_line.exists(line_key(line)) ? model.seen_inv_by_line[line_key(line)] : 0) != earlier + 1) begin
+        model.fail($sformatf("second write to %h acknowledged without one Inv to the sharer", line));
+      end
+      settle("upgrade");
+    end
+
+    // GetS racing the write
+    for (int i = 0; i < 8; i++) begin
+      line = home_line(8, 3 + i, i % 4);
+      write_wait(0, line, random_word());
+      void'(model.cluster_request(other(12 + i), line, 1'b0, '0, '0));
+      tick(i);
+      write((i + 2) % 4, {line[39:6], 6'd8}, random_word(), 8'h0f);
+      void'(model.cluster_request(other(20 + i), {line[39:6], 6'd16}, 1'b1, random_word(), 8'hf0));
+      settle("racing upgrade");
+    end
+
+    // twelve lines shared by sixteen clusters
+    for (int i = 0; i < 12; i++) begin
+      shared[i] = home_line(9 + i, 50 + i / 4, i % 4);
+      for (int c = 0; c < 16; c++) begin
+        void'(model.cluster_request(other(2 + c), shared[i], 1'b0, '0, '0));
+      end
+    end
+    settle("wide sharing");
+
+    // miss buffers full
+    model.home_stall      = 1'b1;
+    model.ack_delay_min   = 60;
+    model.ack_delay_max   = 300;
+    for (int i = 0; i < 24; i++) begin
+      read(i % 4, replica_line(other(our + 11), 60 + i, 50, i % 4));
+    end
+    tick(100);
+    for (int i = 0; i < 12; i++) begin
+      write(i % 4, shared[i], random_word());
+      write((i + 1) % 4, {shared[i][39:6], 6'd8}, random_word(), 8'h3c);
+      read((i + 2) % 4, shared[i]);
+    end
+    tick(1500);
+    model.release_homes();
+    settle("upgrades");
+    for (int i = 0; i < 12; i++) begin
+      if (model.seen_inv_by_line[line_key(shared[i])] != 16) begin
+        model.fail($sformatf("line %h with 16 sharers had %0d Inv", shared[i], model.seen_inv_by_line[line_key(shared[i])]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // R5: an Inv overtakes the Data of an open miss
+  // ==========================================================================
+  task automatic test_inv_race();
+    logic [39:0] line;
+    int          second;
+    start_block();
+    for (int i = 0; i < 12; i++) begin
+      line   = replica_line(other(our + 4 + (i % 3)), 11 + i, 5 + i, i % 4, i % 8);
+      second = (i % 2 == 0) ? 0 : (i % 4);
+
+      // Data held, Inv delivered
+      mesh.hold_kind[MSG_DATA] = 1'b1;
+      read(0, line);
+      while (!model.home_our_copy.exists(line_key(line))) begin
+        tick();
+      end
+      void'(model.home_write(line, random_word(), 8'hff));
+      if (i % 3 == 2) begin
+        read(second, line);
+      end
+      while (model.home_busy.exists(line_key(line))) begin
+        tick();
+      end
+
+      // reads after the InvAck
+      read(second, line);
+      read((second + 1) % 4, line);
+      tick(60 + 10 * i);
+      mesh.hold_kind[MSG_DATA] = 1'b0;
+      settle("marked miss");
+      read_wait(i % 4, line);
+    end
+
+    // Inv, line present or absent
+    for (int i = 0; i < 8; i++) begin
+      line = replica_line(other(our + 9), 30 + i, 40 + i, i % 4);
+      read_wait(i % 4, line);
+      void'(model.home_write({line[39:6], 3'(i), 3'b0}, random_word(), 8'hff));
+      settle("Inv of a present line");
+      read_wait((i + 1) % 4, line);
+      void'(model.home_probe(replica_line(other(our + 10), 50 + i, 40 + i, i % 4)));
+      settle("Inv of an absent line");
+    end
+  endtask
+
+  // ==========================================================================
+  // R6 and credits: resets in traffic, at minimum length, credit timing
+  // ==========================================================================
+  // Every channel's router buffers stay full. The block must send exactly
+  // four flits per channel, the first credit having pulsed at cycle 8.
+  task automatic credit_count(int base);
+    int earlier [3];
+    for (int v = 0; v < 3; v++) begin
+      mesh.hold_channel[v] = 1'b1;
+      earlier[v]            = mesh.flits_from_dut[v];
+    end
+    for (int i = 0; i < 6; i++) begin
+      read(i % 4, replica_line(other(our + 2), base + i, 2 * i, i % 4));
+      read((i + 1) % 4, home_line(base + i, 2 * i + 1, i % 4));
+      void'(model.home_probe(replica_line(other(our + 3), base + i, 2 * i, i % 4)));
+    end
+    tick(400);
+    for (int v = 0; v < 3; v++) begin
+      if (mesh.flits_from_dut[v] - earlier[v] != ROUTER_DEPTH) begin
+        model.fail($sformatf("channel %0d: block sent %0d flits on %0d router credits (first credit at cycle %0d)", v,
+                             mesh.flits_from_dut[v] - earlier[v], ROUTER_DEPTH, CREDIT_START));
+      end
+      mesh.hold_channel[v] = 1'b0;
+    end
+    settle("credit count");
+  endtask
+
+  task automatic traffic_pools(int base);
+    model.home_pool.delete();
+    model.replica_pool.delete();
+    for (int i = 0; i < 16; i++) begin
+      model.home_pool.push_back(home_line(base + i, 12 + (i % 3), i % 4));
+    end
+    for (int i = 0; i < 12; i++) begin
+      model.replica_pool.push_back(replica_line(other(our + 1 + (i % 2)), base + i, 12 + (i % 2), i % 4));
+    end
+  endtask
+
+  // requests waiting at release
+  task automatic arm_after_reset();
+    for (int p = 0; p < 4; p++) begin
+      read(p, model.home_pool[p]);
+    end
+  endtask
+
+  task automatic test_reset();
+    while (model.age(model.now) < INIT_LIMIT) begin
+      tick();
+    end
+    credit_count(100);
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+    settle("start");
+    traffic_pools(200);
+    set_ready(80);
+    mesh.cluster_rate    = 60;
+    mesh.home_write_rate = 20;
+    mesh.home_probe_rate = 5;
+
+    // minimum resets in traffic
+    for (int round = 0; round < 4; round++) begin
+      mesh.traffic_on = 1'b1;
+      port_traffic(random_range(150, 700), 70);
+      arm_after_reset();
+      reset_block(RESET_MINIMUM, random_range(0, 3));
+      void'(model.cluster_request(other(5 + round), model.home_pool[4], 1'b0, '0, '0));
+      port_traffic(600, 60);
+      mesh.traffic_on = 1'b0;
+      settle("traffic after reset");
+    end
+
+    // reset in init, back to back
+    arm_after_reset();
+    reset_block(RESET_MINIMUM);
+    tick(random_range(10, 100));
+    arm_after_reset();
+    reset_block(RESET_MINIMUM);
+    tick(3);
+    reset_block(RESET_MINIMUM);
+    void'(model.cluster_request(other(7), model.home_pool[5], 1'b0, '0, '0));
+    settle("reset in init");
+    credit_count(300);
+
+    // reset during a flush
+    mesh.traffic_on = 1'b1;
+    port_traffic(400, 70);
+    mesh.traffic_on = 1'b0;
+    settle("before flush");
+    model.send_config(8'hc0, 5'd2);
+    tick(random_range(20, 120));
+    reset_block(RESET_MINIMUM);
+    settle("reset in flush");
+
+    // isolated reset procedure
+    traffic_pools(400);
+    mesh.traffic_on = 1'b1;
+    port_traffic(800, 70);
+    mesh.traffic_on = 1'b0;
+    settle("before isolated reset");
+    foreach (model.home_pool[i]) begin
+      void'(model.cluster_request(other(12 + i), model.home_pool[i], 1'b0, '0, '0));
+    end
+    settle("sharers before flush");
+    model.memory_delay_min = 20;
+    model.memory_delay_max = 80;
+    model.ack_delay_min    = 20;
+    model.ack_delay_max    = 80;
+    configure(2'd0, 4'd0, 1'b1, 1'b1);
+    settle("flush");
+    reset_block(RESET_MINIMUM);
+    sweep();
+  endtask
+
+  // ==========================================================================
+  // R7 and the rotational ID: configuration during traffic
+  // ==========================================================================
+  task automatic test_config();
+    logic [39:0] x;
+    logic [39:0] y;
+    logic [39:0] lines [4];
+    int          earlier;
+    int          home;
+    start_block();
+
+    // X and Y share set and tag and differ only in bits 7:6.
+    for (int round = 0; round < 4; round++) begin
+      home = other(our + 6 + round);
+      x    = replica_line(home, 70 + round, 9 + round, 1);
+      y    = replica_line(home, 70 + round, 9 + round, 0);
+      if (round % 2 == 1) begin
+        read_wait(2, x);
+      end
+      mesh.hold_kind[MSG_DATA] = 1'b1;
+      read(0, x);
+      while (!model.home_our_copy.exists(line_key(x))) begin
+        tick();
+      end
+      model.send_config({2'b01, 4'd0, 2'(round + 1)}, 5'(other(1)));
+      tick(150);
+      mesh.hold_kind[MSG_DATA] = 1'b0;
+      wait_for("rotation change", CONFIG_LIMIT);
+      read_wait(1, y);
+      read_wait(3, x);
+      read_wait(1, y);
+    end
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+
+    // GetS each way. The other cluster answers only after our Data.
+    home = other(our + 13);
+    model.home_stall = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      read(i % 4, replica_line(home, 80 + i, 14, i % 4));
+    end
+    tick(60);
+    for (int i = 0; i < 8; i++) begin
+      void'(model.cluster_request(home, home_line(80 + i, 15 + (i % 2), i % 4), i % 3 == 0, random_word(), 8'hff));
+    end
+    model.send_config({2'b01, 4'd0, 2'd2}, 5'(other(3)));
+    begin
+      longint start;
+      start = model.now;
+      while (model.agent_message.size() > 0) begin
+        if (model.now - start > 2000) begin
+          model.fail("mesh requests to home lines not served while the configuration drains");
+          break;
+        end
+        tick();
+      end
+    end
+    model.release_homes();
+    wait_for("cross GetS", CONFIG_LIMIT);
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+    settle("cross GetS");
+
+    // three ways disabled
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = home_line(90 + i, 44, 0);
+      write_wait(i, lines[i], random_word());
+    end
+    earlier = writebacks(lines);
+    configure(2'd0, 4'b1110, 1'b1, 1'b0);
+    if (writebacks(lines) - earlier != 3) begin
+      model.fail($sformatf("disabling three ways wrote back %0d of 4 dirty lines in a full set, expected 3",
+                           writebacks(lines) - earlier));
+    end
+    earlier = model.seen_kind[MSG_MEM_READ];
+    for (int i = 0; i < 6; i++) begin
+      read_wait(i % 4, lines[i % 2]);
+    end
+    if (model.seen_kind[MSG_MEM_READ] - earlier < 5) begin
+      model.fail($sformatf("two lines alternating in one way missed %0d times of 6",
+                           model.seen_kind[MSG_MEM_READ] - earlier));
+    end
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      read_wait(i, lines[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      model.resident[line_key(lines[i])] = 1'b1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      read_wait(3 - i, lines[i]);
+    end
+    model.resident.delete();
+
+    // replication off and on
+    x = replica_line(other(our + 17), 95, 46, 2);
+    read_wait(0, x);
+    configure(2'd0, 4'd0, 1'b0, 1'b0);
+    earlier = model.seen_kind[MSG_GETS];
+    read_wait(1, x);
+    read_wait(2, x);
+    if (model.seen_kind[MSG_GETS] - earlier != 2) begin
+      model.fail($sformatf("with replication off two reads sent %0d GetS", model.seen_kind[MSG_GETS] - earlier));
+    end
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+    earlier = model.seen_kind[MSG_GETS];
+    read_wait(1, x);
+    read_wait(2, x);
+    if (model.seen_kind[MSG_GETS] - earlier != 1) begin
+      model.fail($sformatf("with replication on two reads sent %0d GetS", model.seen_kind[MSG_GETS] - earlier));
+    end
+
+    // changes during traffic
+    traffic_pools(500);
+    set_ready(75);
+    mesh.cluster_rate    = 60;
+    mesh.home_write_rate = 20;
+    mesh.traffic_on      = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      port_traffic(300, 70);
+      model.send_config({1'b0, round != 1, 4'(round == 2 ? 4'b0100 : 4'b0), 2'(3 - round)}, 5'(other(4)));
+      while (model.config_open) begin
+        port_traffic(1, 70);
+      end
+    end
+    mesh.traffic_on = 1'b0;
+    settle("configuration in traffic");
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+    sweep();
+    $display("worst Config to ConfigAck: %0d cycles", model.config_worst);
+  endtask
+
+  function automatic int writebacks(logic [39:0] lines [4]);
+    int count;
+    count = 0;
+    foreach (lines[i]) begin
+      if (model.seen_writeback_by_line.exists(line_key(lines[i]))) begin
+        count += model.seen_writeback_by_line[line_key(lines[i])];
+      end
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // R9: poisoned words through hits, writes, GetS and writebacks
+  // ==========================================================================
+  task automatic test_poison();
+    logic [39:0] line;
+    logic [39:0] replica;
+    start_block();
+
+    // poisoned home line
+    line = home_line(13, 21, 0);
+    model.inject_poison(line, 0);
+    read_wait(0, line);
+    model.resident[line_key(line)] = 1'b1;
+    read_wait(1, line);
+    write_wait(2, {line[39:6], 6'd8}, random_word(), 8'h0f);
+    read_wait(3, line);
+    write_wait(0, {line[39:6], 6'd0}, random_word(), 8'hff);
+    read_wait(1, line);
+    void'(model.cluster_request(other(7), line, 1'b0, '0, '0));
+    settle("GetS of a poisoned line");
+    void'(model.cluster_request(other(11), {line[39:6], 6'd16}, 1'b1, random_word(), 8'h3c));
+    settle("partial WriteReq to a poisoned word");
+    void'(model.cluster_request(other(12), {line[39:6], 6'd24}, 1'b1, random_word(), 8'hff));
+    settle("full WriteReq to a poisoned word");
+    model.resident.delete();
+    for (int w = 1; w < 4; w++) begin
+      write(w, {line[39:6], 3'(w), 3'b0}, random_word(), 8'hff);
+    end
+    wait_ports("full writes");
+    read_wait(2, line);
+
+    // poisoned writebacks
+    for (int round = 0; round < 2; round++) begin
+      line = home_line(14 + round, 22 + round, 1 + round);
+      model.inject_poison(line, 1);
+      read_wait(0, line);
+      write_wait(1, {line[39:6], 6'd0}, random_word(), 8'hff);
+      write_wait(1, {line[39:6], 6'd32}, random_word(), 8'hff);
+      for (int i = 0; i < 5; i++) begin
+        write_wait(i % 4, home_line(30 + i, 22 + round, 1 + round), random_word());
+      end
+      if (round == 1) begin
+        configure(2'd0, 4'd0, 1'b1, 1'b1);
+      end
+      settle("writeback of poison");
+      read_wait(3, line);
+      write_wait(2, {line[39:6], 6'd40}, random_word(), 8'h01);
+      read_wait(0, line);
+    end
+
+    // poisoned replica line
+    replica = replica_line(other(our + 15), 13, 23, 3);
+    model.inject_poison(replica, 1);
+    read_wait(0, replica);
+    read_wait(1, replica);
+    write_wait(2, {replica[39:6], 6'd40}, random_word(), 8'hf0);
+    write_wait(3, {replica[39:6], 6'd48}, random_word(), 8'hff);
+    read_wait(0, replica);
+    settle("poisoned replica");
+    if (model.seen_kind[MSG_MEM_WRITE] == 0) begin
+      model.fail("no poisoned line was written back");
+    end
+  endtask
+
+  // ==========================================================================
+  // Deadlock and channel rules
+  // ==========================================================================
+  task automatic test_deadlock();
+    int     home;
+    int     earlier;
+    longint start;
+    start_block();
+
+    // cross misses, full buffers
+    home = other(our + 19);
+    model.home_stall = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      read(i % 4, replica_line(home, 100 + i, 30 + (i % 8), (i / 4) % 4));
+    end
+    tick(200);
+    for (int i = 0; i < 16; i++) begin
+      void'(model.cluster_request(home, home_line(100 + i, 31 + (i % 4), i % 4), i % 4 == 0, random_word(), 8'hff));
+      void'(model.cluster_request(other(home + 1), home_line(100 + i, 31 + (i % 4), i % 4), 1'b0, '0, '0));
+    end
+    start = model.now;
+    while (model.agent_message.size() > 0) begin
+      if (model.now - start > 3000) begin
+        model.fail("home lines not served while replica misses fill the miss buffer");
+        break;
+      end
+      tick();
+    end
+    model.release_homes();
+    settle("cross misses");
+
+    // channel 0 held
+    mesh.hold_channel[0] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      read(i % 2, replica_line(home, 150 + i, 35 + i, i % 4));
+    end
+    tick(100);
+    earlier = model.seen_kind[MSG_MEM_READ];
+    for (int i = 0; i < 6; i++) begin
+      read(2 + (i % 2), home_line(150 + i, 36 + i, i % 4));
+    end
+    tick(400);
+    if (model.seen_kind[MSG_MEM_READ] - earlier != 6) begin
+      model.fail($sformatf("with channel 0 held %0d of 6 MemRead were sent", model.seen_kind[MSG_MEM_READ] - earlier));
+    end
+    mesh.hold_channel[0] = 1'b0;
+    settle("channel 0 held");
+
+    // channel 1 held
+    mesh.hold_channel[1] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      read(i % 2, home_line(160 + i, 37 + i, i % 4));
+    end
+    tick(100);
+    earlier = model.seen_kind[MSG_GETS];
+    for (int i = 0; i < 4; i++) begin
+      read(2 + (i % 2), replica_line(home, 160 + i, 38 + i, i % 4));
+    end
+    tick(400);
+    if (model.seen_kind[MSG_GETS] - earlier != 4) begin
+      model.fail($sformatf("with channel 1 held %0d of 4 GetS were sent", model.seen_kind[MSG_GETS] - earlier));
+    end
+    mesh.hold_channel[1] = 1'b0;
+    settle("channel 1 held");
+
+    // writebacks with channel 0 held
+    for (int i = 0; i < 4; i++) begin
+      write(i, home_line(170 + i, 39, 1), random_word());
+    end
+    settle("dirty set");
+    mesh.hold_channel[0] = 1'b1;
+    model.home_stall     = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      read(i % 2, replica_line(home, 170 + i, 41, i % 4));
+    end
+    tick(100);
+    earlier = model.seen_kind[MSG_MEM_WRITE];
+    for (int i = 0; i < 4; i++) begin
+      write(2 + (i % 2), home_line(180 + i, 39, 1), random_word());
+    end
+    tick(600);
+    if (model.seen_kind[MSG_MEM_WRITE] - earlier < 3) begin
+      model.fail($sformatf("with channel 0 held %0d writebacks were sent for 4 fills of a dirty set",
+                           model.seen_kind[MSG_MEM_WRITE] - earlier));
+    end
+    mesh.hold_channel[0] = 1'b0;
+    model.release_homes();
+    settle("writebacks behind held requests");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  function automatic logic [4:0] cluster_for(string name);
+    case (name)
+      "workload":    return 5'd21;
+      "random":      return 5'd6;
+      "write_merge": return 5'd9;
+      "eviction":    return 5'd30;
+      "upgrade":     return 5'd3;
+      "inv_race":    return 5'd17;
+      "reset":       return 5'd0;
+      "config":      return 5'd12;
+      "poison":      return 5'd31;
+      "deadlock":    return 5'd14;
+      default:       return 5'd5;
+    endcase
+  endfunction
+
+  initial begin
+    rst_n           = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    mesh_in_valid   = 1'b0;
+    mesh_in_flit    = '0;
+    mesh_out_credit = '0;
+    for (int p = 0; p < 4; p++) begin
+      req_valid[p] = 1'b0;
+      req_addr[p]  = '0;
+      req_op[p]    = '0;
+      req_wdata[p] = '0;
+      req_be[p]    = '0;
+      req_tag[p]   = '0;
+      rsp_ready[p] = 1'b0;
+    end
+    started  = 1'b0;
+    stopping = 1'b0;
+    stop_at  = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    our              = cluster_for(test_name);
+    strap_cluster_id = our;
+    cycle_limit      = 200000;
+    model            = new(our);
+    model.verbose    = $test$plusargs("verbose");
+    mesh             = new(model);
+    for (int p = 0; p < 4; p++) begin
+      port[p] = new(p, model);
+    end
+    $display("test %s, cluster %0d", test_name, our);
+    started = 1'b1;
+
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "write_merge": test_write_merge();
+      "eviction":    test_eviction();
+      "upgrade":     test_upgrade();
+      "inv_race":    test_inv_race();
+      "reset":       test_reset();
+      "config":      test_config();
+      "poison":      test_poison();
+      "deadlock":    test_deadlock();
+      default:       model.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle("end of test");
+    tick(20);
+    $display("checked %0d lines, %0d writes, %0d mesh messages, %0d ConfigAck", model.checked_lines,
+             model.checked_writes, model.checked_messages, model.config_acks);
+    $display("FIGURE cycles %0d", model.now);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
