@@ -8,17 +8,17 @@ module leie_slice_control
 #(
   parameter int MISS_ENTRIES = 8
 ) (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
-  input  logic            issue_cycle,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                issue_cycle,
 
   // lookup in cycle 4
-  input  lookup_t         lookup,
-  input  request_t        request,
-  input  set_t            tag_word,
-  input  logic [3:0]      hit,
-  input  logic [3:0][2:0] way_class,
+  input  lookup_t             lookup,
+  input  request_t            request,
+  input  set_t                tag_word,
+  input  logic [3:0]          hit,
+  input  logic [3:0][2:0]     way_class,
   input  logic [SLOTS-1:0]    match,
   input  logic [SLOTS-1:0]    match_tail,
   input  logic [OUTGOING-1:0] match_set,
@@ -26,38 +26,38 @@ module leie_slice_control
   // miss buffer context
   input  logic [OUTGOING-1:0] outgoing_open,
   input  logic [OUTGOING-1:0] outgoing_retiring,
-  input  logic [3:0]      free_entry,
-  input  logic [1:0]      free_outgoing,
-  input  logic            lookup_marked,
-  input  logic            lookup_flag,
+  input  logic [3:0]          free_entry,
+  input  logic [1:0]          free_outgoing,
+  input  logic                lookup_marked,
+  input  logic                lookup_flag,
 
   // configuration
-  input  logic [1:0]      slice_number,
-  input  logic [3:0]      cfg_way_disable,
-  input  logic            cfg_repl_enable,
-  input  logic            walk_replicas,
-  input  logic [3:0]      walk_ways,
+  input  logic [1:0]          slice_number,
+  input  logic [3:0]          cfg_way_disable,
+  input  logic                cfg_repl_enable,
+  input  logic                walk_replicas,
+  input  logic [3:0]          walk_ways,
 
   // outcome
-  output logic            decide,
-  output buffer_update_t  update,
-  output logic            update_write,
-  output set_t            update_word,
-  output logic            walk_decide,
-  output logic            walk_set_done,
-  output outcome_t        outcome,
-  output outcome_data_t   outcome_data,
-  output logic [1:0]      pending_beats,
-  output logic            merge_upper,
-  output logic [2:0]      pending_channel,
+  output logic                decide,
+  output buffer_update_t      update,
+  output logic                update_write,
+  output set_t                update_word,
+  output logic                walk_decide,
+  output logic                walk_set_done,
+  output outcome_t            outcome,
+  output outcome_data_t       outcome_data,
+  output logic [1:0]          pending_beats,
+  output logic                merge_upper,
+  output logic [2:0]          pending_channel,
 
   // invalidation engine
-  output logic            upg_valid,
-  output logic            upg_entry,
-  output logic [31:0]     upg_vector,
-  output logic [39:0]     upg_addr,
-  input  logic [1:0]      upg_done,
-  output logic [1:0]      free_engines
+  output logic                upg_valid,
+  output logic                upg_entry,
+  output logic [31:0]         upg_vector,
+  output logic [39:0]         upg_addr,
+  input  logic [1:0]          upg_done,
+  output logic [1:0]          free_engines
 );
 
   // ==========================================================================
@@ -139,6 +139,7 @@ module leie_slice_control
   assign outgoing_wait = is_request & (|match[SLOTS-1:OUTGOING_BASE]);
   assign waiting       = chain | outgoing_wait;
   assign wait_slot     = chain ? chain_slot : outgoing_slot;
+
   // Entries retire only at the end of a cycle 4, before the search, so only
   // an outgoing slot can have closed since (its MemWriteAck arrived).
   assign wait_alive    = chain | (|(match[SLOTS-1:OUTGOING_BASE] & outgoing_open & ~outgoing_retiring));
@@ -156,6 +157,10 @@ module leie_slice_control
   logic        write_done_now;
   logic        replica_write;
   logic        gets_hit;
+  logic [3:0]  sharing;
+
+  // a home line has sharers exactly when its class is 4
+  assign sharing = {way_class[3][2], way_class[2][2], way_class[1][2], way_class[0][2]};
 
   assign go                = is_request & ~waiting;
   assign read_hit          = go & ~request.remote & read & hit_any;
@@ -163,9 +168,7 @@ module leie_slice_control
   assign home_miss         = go & request.home & ~hit_any;
   assign home_write_hit    = go & request.write & request.home & hit_any;
   assign invalidate_vector = hit_line.sharers | (request.remote ? requester_bit : 32'd0);
-  // a home line has sharers exactly when its class is 4
-  assign upgrade           = home_write_hit & (request.remote | (|(hit & {way_class[3][2], way_class[2][2],
-                                                                           way_class[1][2], way_class[0][2]})));
+  assign upgrade           = home_write_hit & (request.remote | (|(hit & sharing)));
   assign write_done_now    = home_write_hit & ~upgrade;
   assign replica_write     = go & ~request.remote & request.write & ~request.home;
   assign gets_hit          = go & request.remote & read & hit_any;
@@ -206,6 +209,7 @@ module leie_slice_control
 
   assign victim       = {victim_select[3] | victim_select[2], victim_select[3] | victim_select[1]};
   assign victim_valid = |allowed;
+
   // The victim has the lowest class of the allowed ways, so it needs an
   // eviction exactly when no allowed way is invalid, a replica or clean.
   always_comb begin
@@ -341,17 +345,17 @@ module leie_slice_control
     update.entry_write    = update.entry_allocate | is_replay | is_fill | is_complete;
     update.entry_slot     = update.entry_allocate ? free_entry : lookup.slot;
     update.entry_engine   = engine;
-    update.entry_state    = ({4{waiting & wait_alive}}                   & ENTRY_WAIT)
-                          | ({4{waiting & ~wait_alive}}                  & ENTRY_READY)
-                          | ({4{replica_miss | home_miss}}               & ENTRY_MISS)
-                          | ({4{replica_write}}                          & ENTRY_FORWARD)
-                          | ({4{upgrade}}                                & ENTRY_UPGRADE)
+    update.entry_state    = ({4{waiting & wait_alive}}                          & ENTRY_WAIT)
+                          | ({4{waiting & ~wait_alive}}                         & ENTRY_READY)
+                          | ({4{replica_miss | home_miss}}                      & ENTRY_MISS)
+                          | ({4{replica_write}}                                 & ENTRY_FORWARD)
+                          | ({4{upgrade}}                                       & ENTRY_UPGRADE)
                           | ({4{fill_wait & (fill_evict | set_outgoing_busy)}}  & ENTRY_FILL_WAIT)
                           | ({4{fill_wait & ~fill_evict & ~set_outgoing_busy}} & ENTRY_LINE);
     update.entry_waits_on = waiting ? wait_slot
                           : (fill_evict ? (4'(OUTGOING_BASE) + 4'(free_outgoing)) : set_outgoing_slot);
-    update.tail_clear = chain;
-    update.tail_slot  = chain_slot;
+    update.tail_clear     = chain;
+    update.tail_slot      = chain_slot;
 
     // outgoing slots
     update.outgoing_index  = free_outgoing;
@@ -516,12 +520,12 @@ module leie_slice_control
     next_data.message.slot    = entry_slot;
     next_data.message.address = request.address;
     if (replica_miss || replica_write) begin
-      next.message                  = 1'b1;
-      next.channel                  = VC_REQUEST;
-      next_data.message.kind        = replica_write ? MSG_WRITE_REQ : MSG_GETS;
-      next_data.message.destination = request.address[18:14];
-      next_data.message.write_data  = request.write_data;
-      next_data.message.byte_enable = request.byte_enable;
+      next.message                   = 1'b1;
+      next.channel                   = VC_REQUEST;
+      next_data.message.kind         = replica_write ? MSG_WRITE_REQ : MSG_GETS;
+      next_data.message.destination  = request.address[18:14];
+      next_data.message.write_data   = request.write_data;
+      next_data.message.byte_enable  = request.byte_enable;
       next_data.message.address[5:3] = replica_write ? request.address[5:3] : 3'd0;
     end
     if (home_miss) begin
@@ -531,12 +535,12 @@ module leie_slice_control
       next_data.message.address[5:3] = 3'd0;
     end
     if (evicted_dirty) begin
-      next.message             = 1'b1;
-      next.channel             = VC_INVAL;
-      next.poison_source       = POISON_BEATS;
-      next_data.message.kind   = MSG_MEM_WRITE;
-      next_data.message.id     = {2'b00, lookup.slot};
-      next_data.message.slot   = lookup.slot;
+      next.message           = 1'b1;
+      next.channel           = VC_INVAL;
+      next.poison_source     = POISON_BEATS;
+      next_data.message.kind = MSG_MEM_WRITE;
+      next_data.message.id   = {2'b00, lookup.slot};
+      next_data.message.slot = lookup.slot;
     end
     if (gets_hit || (fill_respond && request.remote && read)) begin
       next.message                  = 1'b1;

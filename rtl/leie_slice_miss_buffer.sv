@@ -180,10 +180,10 @@ module leie_slice_miss_buffer
     local_entries     = 1'b0;
     for (int k = MISS_ENTRIES - 1; k >= 0; k--) begin
       if (entry_state[k] == ENTRY_FREE) begin
-        first_free_entry  = 4'(k);
-        first_free_select = '0;
+        first_free_entry     = 4'(k);
+        first_free_select    = '0;
         first_free_select[k] = 1'b1;
-        free_entries      = free_entries + 4'd1;
+        free_entries         = free_entries + 4'd1;
       end else begin
         replica_entries = replica_entries + {3'b000, ~entry_request[k].remote & ~entry_request[k].home};
         local_entries   = local_entries | ~entry_request[k].remote;
@@ -237,17 +237,16 @@ module leie_slice_miss_buffer
   // Miss entries
   // ==========================================================================
   for (genvar k = 0; k < MISS_ENTRIES; k++) begin : g_entry
-    logic entry_update;
-    logic entry_load;
-    logic request_clk;
-    logic read_replica;
+    logic     entry_update;
+    logic     entry_load;
+    logic     request_clk;
+    logic     read_replica;
+    request_t request;
 
     assign entry_update = decide & update.entry_write
                         & (update.entry_allocate ? free_select[k] : (lookup_slot == 4'(k)));
     assign entry_load   = entry_update & update.entry_allocate;
     assign read_replica = ~entry_request[k].remote & ~entry_request[k].write & ~entry_request[k].home;
-
-    request_t request;
 
     leie_clock_gate u_request_gate (
       .clk         (clk),

@@ -6,28 +6,28 @@ module leie_slice_outbound
   import leie_pkg::*;
   import leie_slice_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
 
   // message of a lookup in cycle 6
-  input  logic         push,
-  input  logic [1:0]   channel,
-  input  message_t     message,
-  input  logic [4:0]   beats_credited,
+  input  logic            push,
+  input  logic [1:0]      channel,
+  input  message_t        message,
+  input  logic [4:0]      beats_credited,
   output logic [2:0][1:0] space,
 
   // slice message register
-  output logic         smsg_valid,
-  output logic [3:0]   smsg_type,
-  output logic [4:0]   smsg_dst,
-  output logic [5:0]   smsg_id,
-  output logic [5:0]   smsg_slot,
-  output logic [39:0]  smsg_addr,
-  output logic [63:0]  smsg_wdata,
-  output logic [7:0]   smsg_be,
-  output logic [1:0]   smsg_poison,
-  input  logic [2:0]   smsg_credit
+  output logic            smsg_valid,
+  output logic [3:0]      smsg_type,
+  output logic [4:0]      smsg_dst,
+  output logic [5:0]      smsg_id,
+  output logic [5:0]      smsg_slot,
+  output logic [39:0]     smsg_addr,
+  output logic [63:0]     smsg_wdata,
+  output logic [7:0]      smsg_be,
+  output logic [1:0]      smsg_poison,
+  input  logic [2:0]      smsg_credit
 );
 
   // ==========================================================================
