@@ -5,7 +5,7 @@
 module leie_slice
   import leie_slice_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 8
+  parameter int MISS_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -161,6 +161,8 @@ module leie_slice
   request_t              read_request;
   logic [39:8]           read_line;
   logic [1:0]            read_way;
+  logic [5:0]            operation_set;
+  logic [5:0]            fill_set;
   logic [MISS_ENTRIES-1:0] line_ready;
   logic                  local_entries;
   logic                  eviction_busy;
@@ -249,6 +251,8 @@ module leie_slice
     .read_request        (read_request),
     .read_line           (read_line),
     .read_way            (read_way),
+    .operation_set       (operation_set),
+    .fill_set            (fill_set),
     .clear_active        (clear_active),
     .walk_request        (walk_request),
     .walk_set            (walk_set),
@@ -399,6 +403,9 @@ module leie_slice
     .read_request        (read_request),
     .read_line           (read_line),
     .read_way            (read_way),
+    .operation_set       (operation_set),
+    .fill_slot           (fill_slot),
+    .fill_set            (fill_set),
     .line_ready          (line_ready),
     .fill_pick           (fill_pick),
     .pick_slot           (pick_slot),

@@ -57,6 +57,8 @@ module leie_slice_arbiter
   input  request_t        read_request,
   input  logic [39:8]     read_line,
   input  logic [1:0]      read_way,
+  input  logic [5:0]      operation_set,
+  input  logic [5:0]      fill_set,
 
   // walks
   input  logic            clear_active,
@@ -373,8 +375,15 @@ module leie_slice_arbiter
     end
   end
 
+  // The tag macro address is an AND-OR of the one-hot grants, apart from
+  // the wide lookup record, because it is the issue cycle's longest path.
   assign tag_read = any_grant;
-  assign tag_set  = next_request.address[13:8];
+  assign tag_set  = ({6{clear_grant | walk_grant}} & walk_set)
+                  | ({6{fill_grant}}               & fill_set)
+                  | ({6{operation_grant}}          & operation_set)
+                  | ({6{inv_grant}}                & inv_head.address[13:8])
+                  | ({6{mesh_grant}}               & mesh_head.address[13:8])
+                  | ({6{local_grant}}              & local_candidate.address[13:8]);
 
   logic request_clk;
 

@@ -227,10 +227,19 @@ module leie_slice_data_pipeline
     .gated_clk   (write_back_clk)
   );
 
+  logic [63:0] check_word_next;
+
+  // Each byte is chosen by its own compare, because a dynamic part-select on
+  // the left reads as a shift with unknown fill in some tools.
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      check_word_next[8*w +: 8] = (word == 3'(w)) ? new_check : old_check_word[8*w +: 8];
+    end
+  end
+
   always_ff @(posedge write_back_clk) begin
     write_back_word  <= word[0] ? {new_word, other_word} : {other_word, new_word};
-    write_back_check <= old_check_word;
-    write_back_check[8*word +: 8] <= new_check;
+    write_back_check <= check_word_next;
   end
 
   // ==========================================================================

@@ -48,6 +48,9 @@ module leie_slice_miss_buffer
   output request_t                read_request,
   output logic [39:8]             read_line,
   output logic [1:0]              read_way,
+  output logic [5:0]              operation_set,
+  input  logic [3:0]              fill_slot,
+  output logic [5:0]              fill_set,
 
   // fill engine
   output logic [MISS_ENTRIES-1:0] line_ready,
@@ -492,6 +495,20 @@ module leie_slice_miss_buffer
     end
     read_line = outgoing_line[read_slot[1:0]];
     read_way  = outgoing_way[read_slot[1:0]];
+  end
+
+  // set of each candidate for the tag macro address, from registered slots
+  always_comb begin
+    operation_set = outgoing_line[operation_slot[1:0]][13:8];
+    fill_set      = entry_request[0].address[13:8];
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      if (operation_slot == 4'(k)) begin
+        operation_set = entry_request[k].address[13:8];
+      end
+      if (fill_slot == 4'(k)) begin
+        fill_set = entry_request[k].address[13:8];
+      end
+    end
   end
 
   // fill engine view of one entry
