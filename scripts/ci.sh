@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh - landing checks: bench, mutants, slice placement, early sign-off
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+THREADS=${THREADS:-8}
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  $((SECONDS - start)) s  (tail of $LOGS/$name.log)"
+    tail -15 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# function
+step bench-leie_llc   signoff run signoff/leie_llc.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-leie_llc
+step bench-leie_slice signoff run signoff/leie_slice.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci-leie_slice
+
+# slice through global placement
+step place-leie_slice make leie_slice-place FLOW_CORES="$THREADS"
+step check-leie_slice make leie_slice-check
+step check-floorplan-test make check-floorplan-test
+step early-leie_slice signoff run signoff/leie_slice.toml --early build/flow/leie_slice/results/asap7/leie_slice/base/3_place.odb
+
+# top netlist on the slice's views
+step synth-leie_llc   make leie_llc-synth FLOW_CORES="$THREADS"
+step early-leie_llc   signoff run signoff/leie_llc.toml --early build/flow/leie_llc/results/asap7/leie_llc/base/1_2_yosys.v
+
+echo
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
