@@ -1,0 +1,50 @@
+# ============================================================================
+# leie_llc.shift.sdc - top constraints in scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan enable is held high in shift mode, so every flop takes its scan input
+# and every clock gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so their arcs carry 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# all ports
+set top_inputs  [all_inputs -no_clocks]
+set top_outputs [all_outputs]
+
+set_input_delay  {*}$outside -max 4000 $top_inputs
+set_input_delay  {*}$outside -min 0    $top_inputs
+set_output_delay {*}$outside -max 4000 $top_outputs
+set_output_delay {*}$outside -min 0    $top_outputs

@@ -1,0 +1,163 @@
+# ============================================================================
+# flow.mk - implementation stages of the slice and the top
+# ============================================================================
+
+FLOW_BUILD  ?= $(BUILD)/flow
+FLOW_CORES  ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ABC takes its delay target from a -period in SDC_FILE's own text, and the
+# flow's file sources its clock, so the core period is given here.
+CORE_PERIOD_PS = 1000
+
+# ORFS for LEVEL, run from the project root
+define orfs
+$(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD))/$(1) \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	NUM_CORES=$(FLOW_CORES) \
+	ABC_CLOCK_PERIOD_IN_PS=$(CORE_PERIOD_PS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+endef
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+FLOW_COMMON  = flow/common.mk flow/rtl.mk
+FLOW_HOOKS   = $(wildcard flow/scripts/*.tcl)
+PROJECT_ROOT ?= $(CURDIR)
+include flow/rtl.mk
+
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "DONT_USE=$(FLOW_DONT_USE)"; \
+	   for file in $(sort $(1)); do echo "$$file"; sha256sum < "$$file"; done; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: flow-stamps
+flow-stamps:
+
+$(FLOW_BUILD)/%/synth.stamp: flow-stamps
+	$(call stamp,$(FLOW_COMMON) $(RTL_FILES) flow/$*/config.mk $(wildcard constraints/$*.*.sdc))
+
+$(FLOW_BUILD)/%/floorplan.stamp: flow-stamps
+	$(call stamp,$(FLOW_COMMON) $(FLOW_HOOKS) $(wildcard flow/$*/*.tcl) flow/$*/config.mk)
+
+$(FLOW_BUILD)/%/place.stamp: flow-stamps
+	$(call stamp,$(FLOW_COMMON) $(FLOW_HOOKS) $(wildcard flow/$*/*.tcl) flow/$*/config.mk)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage runs ORFS's own steps unconditionally and keeps its database in
+# the level's results folder. Logs stay beside it under logs/.
+define flow_level
+$(call flow_results,$(1))/1_synth.odb: $(FLOW_BUILD)/$(1)/synth.stamp $(2)
+	rm -f $(call flow_results,$(1))/1_* $(call flow_results,$(1))/clock_period.txt
+	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/synth.log; exit 1; }
+
+$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(FLOW_BUILD)/$(1)/floorplan.stamp
+	$(call orfs,$(1)) do-floorplan > $(FLOW_BUILD)/$(1)/floorplan.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/floorplan.log; exit 1; }
+
+$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb $(FLOW_BUILD)/$(1)/place.stamp
+	$(call orfs,$(1)) do-place > $(FLOW_BUILD)/$(1)/place.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/place.log; exit 1; }
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check
+$(1)-synth:     $(call flow_results,$(1))/1_synth.odb
+$(1)-floorplan: $(call flow_results,$(1))/2_floorplan.odb
+$(1)-place:     $(call flow_results,$(1))/3_place.odb
+
+$(1)-check: $(call flow_results,$(1))/3_place.odb
+	CHECK_LEVEL=$(1) CHECK_ODB=$(call flow_results,$(1))/3_place.odb CHECK_CONFIG=flow/$(1)/config.mk \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+endef
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+# Each corner's view is written in a session of its own. With both corners
+# loaded, the fast view takes the slow clock-to-output and hides hold.
+SLICE_RESULTS = $(call flow_results,leie_slice)
+SLICE_VIEWS   = $(FLOW_BUILD)/leie_slice/views
+SLICE_VIEW_FILES = $(SLICE_RESULTS)/leie_slice.lef \
+                   $(SLICE_VIEWS)/leie_slice_ss.lib $(SLICE_VIEWS)/leie_slice_tt.lib $(SLICE_VIEWS)/leie_slice_ff.lib
+SLICE_VIEW_SOURCE ?= 3_place
+
+define slice_view
+	$(call orfs,leie_slice) do-generate_abstract ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) CORNERS=$(1) \
+	  > $(FLOW_BUILD)/leie_slice/views_$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/leie_slice/views_$(1).log; exit 1; }
+	cp $(SLICE_RESULTS)/leie_slice_$(1).lib $(SLICE_VIEWS)/leie_slice_$(2).lib
+endef
+
+$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb
+	@mkdir -p $(SLICE_VIEWS)
+	$(call slice_view,slow,ss)
+	$(call slice_view,typical,tt)
+	$(call slice_view,fast,ff)
+
+.PHONY: leie_slice-views
+leie_slice-views: $(SLICE_VIEW_FILES)
+
+$(eval $(call flow_level,leie_slice,))
+$(eval $(call flow_level,leie_llc,$(SLICE_VIEW_FILES)))
+
+# ----------------------------------------------------------------------------
+# Shorthands
+# ----------------------------------------------------------------------------
+.PHONY: flow-place flow-check
+flow-place: leie_slice-place leie_llc-place
+flow-check: leie_slice-check leie_llc-check
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+REPORT_STAGE ?= 3_place
+
+.PHONY: leie_slice-report leie_llc-report
+leie_slice-report leie_llc-report: %-report:
+	$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_stage.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  > $(FLOW_BUILD)/$*/report_$(REPORT_STAGE).log 2>&1 || { tail -30 $(FLOW_BUILD)/$*/report_$(REPORT_STAGE).log; exit 1; }
+	sed -n '/^stage /,$$p' $(FLOW_BUILD)/$*/report_$(REPORT_STAGE).log | head -60
+
+# ----------------------------------------------------------------------------
+# Floorplan check on a broken database
+# ----------------------------------------------------------------------------
+# The check must fail on a slice whose macro, scan flop, pin and layer
+# setting are each wrong, and name each fault.
+BAD_CASE = tests/cases/floorplan_bad
+BAD_ODB  = $(FLOW_BUILD)/tests/floorplan_bad.odb
+BAD_LOG  = $(FLOW_BUILD)/tests/floorplan_bad.log
+
+.PHONY: check-floorplan-test
+check-floorplan-test: $(call flow_results,leie_slice)/3_place.odb
+	@mkdir -p $(dir $(BAD_ODB))
+	BAD_INPUT=$< BAD_OUTPUT=$(BAD_ODB) openroad -no_init -no_splash -exit -threads 1 $(BAD_CASE)/edit.tcl > $(BAD_LOG).edit 2>&1
+	@if CHECK_LEVEL=leie_slice CHECK_ODB=$(BAD_ODB) CHECK_CONFIG=$(BAD_CASE)/config.mk \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl > $(BAD_LOG) 2>&1; then \
+	  echo "check_floorplan passed a broken slice"; exit 1; fi
+	@for item in settings/max_routing_layer macro/pins_open scan/flops pins/; do \
+	  grep -q "^FAIL  $$item" $(BAD_LOG) || { echo "check_floorplan missed $$item"; exit 1; }; done
+	@grep "^FAIL" $(BAD_LOG)
+	@echo "check_floorplan failed the broken slice as it should"
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+PYTHON_EXE ?= python3
+
+.PHONY: leie_slice-image leie_llc-image
+leie_slice-image leie_llc-image: %-image:
+	IMAGE_ODB=$(call flow_results,$*)/$(REPORT_STAGE).odb IMAGE_BOXES=$(FLOW_BUILD)/$*/$(REPORT_STAGE).boxes \
+	  openroad -no_init -no_splash -exit -threads 1 flow/scripts/layout_image.tcl > $(FLOW_BUILD)/$*/image.log 2>&1
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/$*/$(REPORT_STAGE).boxes $(FLOW_BUILD)/$*/$*_$(REPORT_STAGE).png
+	@echo "$(FLOW_BUILD)/$*/$*_$(REPORT_STAGE).png"

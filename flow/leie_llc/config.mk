@@ -1,0 +1,62 @@
+# ============================================================================
+# config.mk - leie_llc top level flow settings
+# ============================================================================
+
+export DESIGN_NAME     = leie_llc
+export DESIGN_NICKNAME = leie_llc
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+include $(dir $(DESIGN_CONFIG))../rtl.mk
+
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/leie_llc
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+SLICE_BUILD                 = $(WORK_HOME)/../leie_slice
+export BLOCK_VIEW_LEFS      = $(SLICE_BUILD)/results/asap7/leie_slice/base/leie_slice.lef
+export BLOCK_VIEW_SLOW_LIBS = $(SLICE_BUILD)/views/leie_slice_ss.lib
+export BLOCK_VIEW_FAST_LIBS = $(SLICE_BUILD)/views/leie_slice_ff.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The top's units keep their module names in the netlist. The slice is a
+# black box, taken from its Liberty view.
+export VERILOG_FILES      = $(TOP_RTL_FILES)
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/leie_llc.flow.sdc
+export SYNTH_HIERARCHICAL = 1
+
+# The slice's own SRAMs are named too. slang checks the slice's sources,
+# though the slice is a black box, and stops on a module it cannot find.
+export MACROS             = fakeram7_64x256 fakeram_256x128 fakeram_256x64
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two slices of 158.112 x 142.56 um side by side, with a 9.72 um centre
+# channel and 9.936 um free beside the east slices, give 336.312 um with
+# the west margin. Two slices and a 51.84 um band give 338.04 um with the
+# south and north margins. The band takes the top's cells at about 30% and
+# the two fill buffer macros of 46.8 um height. Macros must lie in the core,
+# and pdngen turns grid shapes at the die edge into pins, so the core stands
+# in by a row pair at the south and north and by 0.432 um at the west. The
+# east slices, mirrored in x, stand 0.216 um off the 0.432 um grid, which
+# puts their M5 pins on the top's tracks.
+export DIE_AREA            = 0 0 336.312 338.04
+export CORE_AREA           = 0.432 0.54 335.88 337.5
+export BAND_HEIGHT         = 51.84
+export CHANNEL_WIDTH       = 9.72
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER   = M7
+export SCAN_CHAINS         = 16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Pins over a slice can only be on M7, above its own layers.
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M7
+export PLACE_DENSITY        = 0.50

@@ -1,0 +1,40 @@
+# ============================================================================
+# pdn.tcl - top power grid on M1 to M9 over the slices
+# ============================================================================
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top grid
+# M8 and M9 are wide for the 134 mW of SRAM on a small die, and the M9
+# straps are the block's supply pins under the bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4   -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0  -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0  -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# pdngen's default V6 and V8 arrays break the spacing rules. These pitches
+# were seen to pass.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slice grid
+# Each slice brings its own grid with supply pins on M6. The top's M7
+# straps cross them and land with V6 arrays at the same pitch rule.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells leie_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# SRAM grid
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}

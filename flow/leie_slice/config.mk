@@ -1,0 +1,47 @@
+# ============================================================================
+# config.mk - leie_slice partition flow settings
+# ============================================================================
+
+export DESIGN_NAME     = leie_slice
+export DESIGN_NICKNAME = leie_slice
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+include $(dir $(DESIGN_CONFIG))../rtl.mk
+
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/leie_slice
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export VERILOG_FILES      = $(RTL_FILES)
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/leie_slice.flow.sdc
+export MACROS             = fakeram7_64x256 fakeram_256x128 fakeram_256x64
+export SYNTH_HIERARCHICAL = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Size for 56% of cells, taps and macros over the core at sign-off. The
+# stand-in netlist gave 3,450 um2 of cells, 3,800 with scan flops; repair,
+# the tree and about 4,400 hold buffers add some 25%, to 4,760 um2. With
+# 7,876 um2 of SRAM the core is (7,876 + 4,760) / 0.56 = 22,560 um2. The
+# slice is 15 um wider than tall so that two slices and the 52 um band give
+# a square die. Sides are multiples of 0.432 um and 4.32 um, which keep
+# tracks, sites and row pairs aligned in mirrored copies. The core stands
+# 0.54 um in, since pdngen turns grid shapes that touch the edge into pins.
+export DIE_AREA            = 0 0 158.112 142.56
+export CORE_AREA           = 0.54 0.54 157.572 142.02
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER   = M6
+export SCAN_CHAINS         = 4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+# Pins are on M5 alone. A mirrored copy keeps M5 on the top's tracks when
+# its origin is 0.024 um off the M5 pitch, but no origin then suits M3 too.
+export IO_PLACER_V          = M5
+export PLACE_PINS_ARGS      = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY        = 0.50
