@@ -50,6 +50,7 @@
   "bench": {
     "top": "leie_llc_tb",
     "files": [
+      "tb/leie_sram_fault_pkg.sv",
       "tb/leie_tb_pkg.sv",
       "tb/leie_ref_model.sv",
       "tb/leie_cluster_port.sv",
@@ -70,7 +71,8 @@
       "+test=reset",
       "+test=config",
       "+test=poison",
-      "+test=deadlock"
+      "+test=deadlock",
+      "+test=secded"
     ]
   },
   "spec": "doc/specification.rst",

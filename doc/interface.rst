@@ -2,7 +2,7 @@
 Leie-LLC Interface Specification
 ================================
 
-Leie-LLC connects to the four cluster ports of its eight-core cluster and to one mesh router. Every port is synchronous to ``clk``, and every output is driven by a flop. The internal design is described in the Leie-LLC Specification.
+Leie-LLC connects to the four cluster ports of its eight-core cluster and to one mesh router. Every port is synchronous to ``clk``. Every output is driven by a flop, and ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` are also gated by ``rst_n`` (section 5). The internal design is described in the Leie-LLC Specification.
 
 1. Ports of leie_llc
 ====================
@@ -94,9 +94,9 @@ The mesh link has one flit channel in each direction, with the ports given in th
 2.1 Handshake
 -------------
 
-The request and response channels use valid and ready. A transfer takes place at a rising edge of ``clk`` at which valid, ready and ``rst_n`` are high. The sender holds valid high and the payload unchanged until the transfer, and the receiver may change ready in any cycle. ``clP_req_ready`` comes from a flop and does not depend on ``clP_req_valid``. A port accepts at most one request per cycle.
+The request and response channels use valid and ready. A transfer takes place at a rising edge of ``clk`` at which valid, ready and ``rst_n`` are high. The sender holds valid high and the payload unchanged until the transfer, and the receiver may change ready in any cycle. ``clP_req_ready`` comes from a flop gated by ``rst_n`` and does not depend on ``clP_req_valid``. A port accepts at most one request per cycle.
 
-``clP_req_ready`` is low while the port's request buffer is full, during reset and the reset walk (section 5), and from the stop to the acknowledgement of a configuration packet (section 4).
+``clP_req_ready`` is low when the port's request queue of two entries could not take a request in the next cycle, while ``rst_n`` is low and during the reset walk (section 5), and from the stop to the acknowledgement of a configuration packet (section 4).
 
 2.2 Requests
 ------------
@@ -173,7 +173,8 @@ A flit is transferred in each cycle in which ``mesh_out_valid`` or ``mesh_in_val
 +---------+--------+------------------------------------------------------------------+
 | [13:9]  | src    | sending cluster                                                  |
 +---------+--------+------------------------------------------------------------------+
-| [15:14] | slice  | slice that owns the transaction in the requesting cluster        |
+| [15:14] | slice  | set by the sender as given for each message in section 3.2,      |
+|         |        | ignored on receipt                                               |
 +---------+--------+------------------------------------------------------------------+
 | [21:16] | id     | fill buffer slot or invalidation engine entry, as given in       |
 |         |        | section 3.2                                                      |
@@ -191,35 +192,37 @@ A flit is transferred in each cycle in which ``mesh_out_valid`` or ``mesh_in_val
 
 The messages, their type codes, virtual channels and flit counts are given in the following table. Channel 0 is the request channel, channel 1 the invalidation channel and channel 2 the response channel.
 
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| Code | Message     | Channel | Flits | Sent | Received | Header id                         |
-+======+=============+=========+=======+======+==========+===================================+
-| 0    | GetS        | 0       | 1     | yes  | yes      | slot of the requester             |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 1    | WriteReq    | 0       | 1     | yes  | yes      | slot of the requester             |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 2    | Config      | 0       | 1     | no   | yes      | chosen by the sender              |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 3    | Inv         | 1       | 1     | yes  | yes      | invalidation engine entry, 0 to 7 |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 4    | MemRead     | 1       | 1     | yes  | no       | slot of the requester             |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 5    | MemWrite    | 1       | 3     | yes  | no       | slot that holds the line          |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 6    | InvAck      | 2       | 1     | yes  | yes      | copied from the Inv               |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 7    | Data        | 2       | 2     | yes  | yes      | copied from the GetS              |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 8    | WriteAck    | 2       | 1     | yes  | yes      | copied from the WriteReq          |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 9    | MemData     | 2       | 2     | no   | yes      | copied from the MemRead           |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 10   | MemWriteAck | 2       | 1     | no   | yes      | copied from the MemWrite          |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
-| 11   | ConfigAck   | 2       | 1     | yes  | no       | copied from the Config            |
-+------+-------------+---------+-------+------+----------+-----------------------------------+
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| Code | Message     | Channel | Flits | Sent | Received | Header slice     | Header id                  |
++======+=============+=========+=======+======+==========+==================+============================+
+| 0    | GetS        | 0       | 1     | yes  | yes      | sending slice    | slot of the requester      |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 1    | WriteReq    | 0       | 1     | yes  | yes      | sending slice    | slot of the requester      |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 2    | Config      | 0       | 1     | no   | yes      | ignored          | chosen by the sender       |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 3    | Inv         | 1       | 1     | yes  | yes      | entry bits [2:1] | invalidation engine entry, |
+|      |             |         |       |      |          |                  | 0 to 7                     |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 4    | MemRead     | 1       | 1     | yes  | dropped  | sending slice    | slot of the requester      |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 5    | MemWrite    | 1       | 3     | yes  | dropped  | sending slice    | outgoing slot that holds   |
+|      |             |         |       |      |          |                  | the line                   |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 6    | InvAck      | 2       | 1     | yes  | yes      | id bits [2:1]    | copied from the Inv        |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 7    | Data        | 2       | 2     | yes  | yes      | id bits [5:4]    | copied from the GetS       |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 8    | WriteAck    | 2       | 1     | yes  | yes      | id bits [5:4]    | copied from the WriteReq   |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 9    | MemData     | 2       | 2     | no   | yes      | ignored          | copied from the MemRead    |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 10   | MemWriteAck | 2       | 1     | no   | yes      | ignored          | copied from the MemWrite   |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
+| 11   | ConfigAck   | 2       | 1     | yes  | dropped  | 0                | copied from the Config     |
++------+-------------+---------+-------+------+----------+------------------+----------------------------+
 
-A slot is the 6-bit fill buffer slot {slice, local} of the requesting cluster, so its top two bits equal the slice field. A reply on channel 2 copies the slice and id fields of the message it answers, and its destination is that message's source. MemRead and MemWrite carry destination 0, and the mesh steers them to memory by address. MemData and MemWriteAck arrive with this cluster as destination, and their source field is ignored. Types 12 to 15 are not used.
+A slot is the 6-bit fill buffer slot {slice, local} of the sending cluster, so in GetS, WriteReq, MemRead and MemWrite its top two bits equal the slice field. A reply on channel 2 copies the id of the message it answers, and its destination is that message's source. The block fills in the slice field of the messages it sends as given in the table and ignores the slice field of the messages it receives. MemRead and MemWrite carry destination 0, and the mesh steers them by address. MemData and MemWriteAck arrive with this cluster as destination, and their source field is ignored. Types 12 to 15 are not used.
 
 3.3 Payloads
 ------------
@@ -253,7 +256,7 @@ The payload of each message is given in the following table. Line bytes are numb
 
 Each channel has its own credits in each direction. A credit stands for one flit buffer. A credit bit pulses high for one cycle for each freed buffer, so each channel returns at most one credit per cycle. The block sends a flit on a channel only while it holds a credit of that channel, and starts a message only when it holds credits for all of its flits. The flits of one message are sent in consecutive cycles in beat order with no other flit between them, and the router delivers them on ``mesh_in`` in the same way.
 
-The block has four input buffers for each channel, so after reset it returns four pulses on each bit of ``mesh_in_credit``, in four consecutive cycles that start in the first cycle that the Leie-LLC Specification, section 9, allows. It counts up to 15 credits for each channel from the router. The router offers at least three buffers on channel 1 and two on channel 2, because MemWrite has three flits and Data two.
+The block advertises four credits on each channel. After reset it returns four pulses on each bit of ``mesh_in_credit``, in cycles 8 to 11 as counted in the Leie-LLC Specification, section 9, and then one pulse for each flit that it has taken. The request and invalidation channels hold their flits in buffers of four entries. The response channel has no buffer, because the block consumes each of its flits one cycle after the input register, and the two flits of a line must reach it in order. The block counts up to 31 credits for each channel from the router. The router must offer at least three buffers on channel 1 and two on channel 2, because MemWrite has three flits and Data two, and at most 31 on any channel.
 
 3.5 Rules for the Network
 -------------------------
@@ -264,8 +267,9 @@ The block relies on the following properties of the mesh, the memory and the sen
 2. Every message on channel 2 is sunk without waiting on other traffic, and every message on channel 1 is answered only by messages on channel 2.
 3. GetS and WriteReq reach this cluster only for its home lines, and Inv only for lines homed in another cluster.
 4. Config reaches this cluster with its own number as destination and may come from any node. ConfigAck goes back to the source of the Config.
+5. Config reaches this cluster no earlier than cycle 140 after reset (Leie-LLC Specification, section 7).
 
-A received ConfigAck, and a flit of types 12 to 15, is dropped after its credit has been returned.
+A received MemRead, MemWrite or ConfigAck, and a flit of types 12 to 15, is dropped, and its credit is still returned.
 
 4. Configuration Registers
 ==========================
@@ -279,7 +283,8 @@ The block has no register file. Its configuration registers are written by Confi
 |                 |       |       |             | give the slice of a replica line             |
 +-----------------+-------+-------+-------------+----------------------------------------------+
 | ``way_disable`` | 4     | 4'h0  | [5:2]       | bit w set, way w receives no new line and is |
-|                 |       |       |             | emptied                                      |
+|                 |       |       |             | emptied. With all four bits set, way 0 still |
+|                 |       |       |             | receives new lines.                          |
 +-----------------+-------+-------+-------------+----------------------------------------------+
 | ``repl_enable`` | 1     | 1     | [6]         | replicas of lines homed elsewhere are        |
 |                 |       |       |             | installed                                    |
@@ -288,25 +293,27 @@ The block has no register file. Its configuration registers are written by Confi
 |                 |       |       |             | ConfigAck                                    |
 +-----------------+-------+-------+-------------+----------------------------------------------+
 
-A packet is handled as given in the Leie-LLC Specification, section 7. At the ports, ``clP_req_ready`` goes low at every port, the requests accepted before it went low complete under the old configuration, and ``clP_req_ready`` returns when ConfigAck is sent. Mesh requests and Invs are served throughout. A packet with all four way_disable bits set keeps the current set of disabled ways and applies its other fields, so that one way is always left for allocation. A packet that arrives during the reset walk starts when the walk has ended.
+A packet is handled as given in the Leie-LLC Specification, section 7. At the ports, ``clP_req_ready`` goes low at every port six cycles after the Config flit, the requests accepted before it went low complete under the old configuration, and ``clP_req_ready`` returns two cycles after the ConfigAck flit. Mesh requests and Invs are served throughout. A packet with all four way_disable bits set empties the ways it newly disables, way 0 included, and way 0 then still receives new lines, so that home lines always have a place. A packet that changes nothing is acknowledged without a walk. A packet must not arrive before cycle 140 after reset (section 3.5).
 
 5. Reset at the Ports
 =====================
 
-The minimum length of ``rst_n``, the number of cycles until the ports are ready after reset and the first cycle of the credit pulses are given in the Leie-LLC Specification, section 9. The state of the ports is given in the following table.
+The minimum length of ``rst_n``, the number of cycles until the ports are ready after reset and the first cycle of the credit pulses are given in the Leie-LLC Specification, section 9. ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` are gated by ``rst_n``, so they are low in every cycle in which ``rst_n`` is low, the first one included. The state of the ports is given in the following table.
 
 +--------------------+--------------------+--------------------------------------------+
 | Port               | While rst_n is low | After rst_n rises                          |
 +====================+====================+============================================+
-| ``clP_req_ready``  | low                | low until the reset walk ends              |
+| ``clP_req_ready``  | low                | low until the reset walk ends, high from   |
+|                    |                    | cycle 139 or a few cycles later when mesh  |
+|                    |                    | requests waited for the walk               |
 +--------------------+--------------------+--------------------------------------------+
 | ``clP_rsp_valid``  | low                | low until a response                       |
 +--------------------+--------------------+--------------------------------------------+
 | ``mesh_out_valid`` | low                | low until the block holds a credit and has |
 |                    |                    | a message                                  |
 +--------------------+--------------------+--------------------------------------------+
-| ``mesh_in_credit`` | low                | four pulses on each bit, then a pulse for  |
-|                    |                    | each freed buffer                          |
+| ``mesh_in_credit`` | low                | four pulses on each bit in cycles 8 to 11, |
+|                    |                    | then a pulse for each freed buffer         |
 +--------------------+--------------------+--------------------------------------------+
 | ``mesh_in_valid``  | ignored            | taken only against a credit returned by    |
 |                    |                    | the block                                  |
@@ -332,8 +339,9 @@ The cases in which requests can meet on one address or one resource are given in
 | read after write from    | The read returns the written bytes, and the write's response is    |
 | one port to one line     | returned before the read's first beat.                             |
 +--------------------------+--------------------------------------------------------------------+
-| two reads of one line    | The second read waits behind the first miss, one GetS or MemRead   |
-| that misses              | is sent, and both reads return the same line.                      |
+| two reads of one line    | The second read waits behind the first miss and both reads return  |
+| that misses              | the same line. One GetS or MemRead is sent, or one for each read   |
+|                          | of a replica line while replication is disabled.                   |
 +--------------------------+--------------------------------------------------------------------+
 | write racing a remote    | The order in which the home slice looks them up is free. If the    |
 | GetS for a home line     | GetS comes first, Data carries the old value, the requester        |
@@ -362,28 +370,32 @@ The cases in which requests can meet on one address or one resource are given in
 |                          | that an Inv misses after a change of rotational ID is removed by   |
 |                          | the walk before the ports resume.                                  |
 +--------------------------+--------------------------------------------------------------------+
-| two configuration        | The second packet is taken from the link and held, so that mesh    |
-| packets                  | requests behind it keep moving. It starts after the first packet's |
-|                          | ConfigAck and receives its own ConfigAck, and the ports stay       |
-|                          | stopped in between. A sender waits for a ConfigAck before it sends |
-|                          | a third packet to the cluster.                                     |
+| two configuration        | Up to two further packets are taken from the link and held, so     |
+| packets                  | that mesh requests behind them keep moving. A packet beyond those  |
+|                          | waits at the head of the request channel, and the mesh requests    |
+|                          | behind it wait until the decoder has room. Each packet starts      |
+|                          | after the previous packet's ConfigAck and receives its own         |
+|                          | ConfigAck. Between two packets ``clP_req_ready`` is high for one   |
+|                          | cycle, and a request accepted then completes before the next       |
+|                          | change applies.                                                    |
 +--------------------------+--------------------------------------------------------------------+
 | requests during reset    | No request is accepted, and a request held valid is accepted after |
 |                          | ``clP_req_ready`` rises. Requests and messages open at reset are   |
 |                          | lost, which is why an isolated reset follows the procedure of the  |
 |                          | Leie-LLC Specification, section 7.                                 |
 +--------------------------+--------------------------------------------------------------------+
-| mesh requests during the | They wait in the input buffers and are served when the walk has    |
-| reset walk               | ended.                                                             |
+| mesh requests during the | GetS, WriteReq and Inv wait in the input buffers and slice queues  |
+| reset walk               | and are served when the walk has ended.                            |
 +--------------------------+--------------------------------------------------------------------+
 | miss buffer full         | A cluster request waits in its slice's local queue. Mesh requests  |
-|                          | are still served, because one entry is kept for home lines.        |
+|                          | are still served, because replica misses and forwarded writes      |
+|                          | leave one entry for home lines.                                    |
 +--------------------------+--------------------------------------------------------------------+
 
 7. Ports of leie_slice
 ======================
 
-The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 with a permitted range of 4 to 12. Every slice output is driven by a slice flop and every slice input by a top flop. Flow control uses credits, one-cycle pulses for each freed entry, and the counters on the sending side start full after reset. A fill buffer slot is the 6-bit value {slice, local}. The ports are given in the following table.
+The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, 4 by default, with a permitted range of 4 to 12. Every slice output is driven by a slice flop and every slice input by a top flop. Flow control uses credits, one-cycle pulses for each freed entry, and the counters on the sending side start full after reset. A fill buffer slot is the 6-bit value {slice, local}. The slice drives slot numbers with the local slot in bits 3:0 and bits 5:4 zero, and the top fills in the slice number. The slice has no port for its own number. It learns the number from address bits 7:6 of home-line requests and uses it for the address of lines that it evicts. The ports are given in the following table.
 
 +-------------------------+-----+-------+------------------------------------------------------------+
 | Port                    | Dir | Width | Description                                                |
@@ -391,7 +403,7 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 | ``clk``                 | in  | 1     | core clock                                                 |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``rst_n``               | in  | 1     | synchronous reset from the top's reset pipeline, active    |
-|                         |     |       | low                                                        |
+|                         |     |       | low, registered once more in the slice                     |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``scan_en``             | in  | 1     | scan enable and clock gate test enable                     |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -401,20 +413,23 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``cluster_id``          | in  | 5     | number of this cluster, from the registered strap          |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``cfg_way_disable``     | in  | 4     | ways that receive no new line                              |
+| ``cfg_way_disable``     | in  | 4     | ways that receive no new line, way 0 still taking new      |
+|                         |     |       | lines when all four are set                                |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``cfg_repl_enable``     | in  | 1     | replicas may be installed                                  |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``walk_start``          | in  | 1     | pulse that starts a configuration walk of all 64 sets      |
+| ``walk_start``          | in  | 1     | pulse that starts a configuration walk of all 64 sets,     |
+|                         |     |       | ignored during the reset walk                              |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``walk_inval_replicas`` | in  | 1     | with ``walk_start``, invalidate every replica              |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``walk_evict_ways``     | in  | 4     | with ``walk_start``, ways to empty, all four for a flush   |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``walk_done``           | out | 1     | pulse when the walk and its writebacks and invalidations   |
-|                         |     |       | are acknowledged                                           |
+| ``walk_done``           | out | 1     | pulse when the walk has passed set 63 and no outgoing slot |
+|                         |     |       | holds an eviction or writeback                             |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``local_idle``          | out | 1     | no cluster request is held anywhere in the slice           |
+| ``local_idle``          | out | 1     | no cluster request is held anywhere in the slice, 1 after  |
+|                         |     |       | reset                                                      |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``init_done``           | out | 1     | the reset walk has ended                                   |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -448,7 +463,8 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``mreq_src``            | in  | 5     | requesting cluster                                         |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``mreq_id``             | in  | 6     | requester's slot, returned in the id of Data or WriteAck   |
+| ``mreq_id``             | in  | 6     | requester's slot, returned unchanged in the id of Data or  |
+|                         |     |       | WriteAck                                                   |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``mreq_credit``         | out | 1     | mesh request queue entry freed, queue of 2                 |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -458,7 +474,7 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``inv_src``             | in  | 5     | home cluster that sent the Inv                             |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``inv_id``              | in  | 6     | engine entry, returned in the InvAck                       |
+| ``inv_id``              | in  | 6     | engine entry, returned unchanged in the id of InvAck       |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``inv_credit``          | out | 1     | Inv queue entry freed, queue of 2                          |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -474,7 +490,7 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``fbrd_valid``          | out | 1     | pulse that reads the line in slot ``fbrd_slot``            |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``fbrd_slot``           | out | 6     | slot to read                                               |
+| ``fbrd_slot``           | out | 6     | local slot to read                                         |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``fb_data``             | in  | 256   | fill read bus shared by all slices                         |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -484,9 +500,10 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``sresp_valid``         | out | 1     | one beat leaves the slice response register                |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``sresp_dest``          | out | 3     | 0 to 3 for a cluster port, 4 for a fill buffer slot        |
+| ``sresp_dest``          | out | 3     | 0 to 3 for a cluster port, 4 for a fill buffer slot, 5 to  |
+|                         |     |       | 7 taken as 4 by the top                                    |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``sresp_slot``          | out | 6     | fill buffer slot when ``sresp_dest`` is 4                  |
+| ``sresp_slot``          | out | 6     | local slot when ``sresp_dest`` is 4                        |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``sresp_data``          | out | 256   | half a line                                                |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -506,11 +523,15 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``smsg_dst``            | out | 5     | destination cluster, 0 for memory messages                 |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``smsg_id``             | out | 6     | header id                                                  |
+| ``smsg_id``             | out | 6     | header id, the local slot for GetS, WriteReq, MemRead and  |
+|                         |     |       | MemWrite, ``mreq_id`` for Data and WriteAck, ``inv_id``    |
+|                         |     |       | for InvAck                                                 |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``smsg_slot``           | out | 6     | fill buffer slot that holds the line of Data or MemWrite   |
+| ``smsg_slot``           | out | 6     | local outgoing slot that holds the line of Data or         |
+|                         |     |       | MemWrite                                                   |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``smsg_addr``           | out | 40    | address of GetS, WriteReq, MemRead or MemWrite             |
+| ``smsg_addr``           | out | 40    | line address of GetS, MemRead or MemWrite, word address of |
+|                         |     |       | WriteReq                                                   |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``smsg_wdata``          | out | 64    | write data of WriteReq                                     |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -522,8 +543,8 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 | ``smsg_credit``         | in  | 3     | message queue entry of channel v freed at ``mesh_tx``,     |
 |                         |     |       | queue of 2 per channel                                     |
 +-------------------------+-----+-------+------------------------------------------------------------+
-| ``ofree_valid``         | in  | 1     | ``mesh_tx`` has sent the Data held in outgoing slot        |
-|                         |     |       | ``ofree_slot``                                             |
+| ``ofree_valid``         | in  | 1     | the second flit of the Data held in outgoing slot          |
+|                         |     |       | ``ofree_slot`` is on the mesh pins                         |
 +-------------------------+-----+-------+------------------------------------------------------------+
 | ``ofree_slot``          | in  | 2     | outgoing slot, local slot 12 + ``ofree_slot``              |
 +-------------------------+-----+-------+------------------------------------------------------------+
@@ -543,6 +564,8 @@ The partition ``leie_slice`` has the parameter ``MISS_ENTRIES``, planned at 8 wi
 The order rules of the partition interface are the following:
 
 1. The slice sends a Data or MemWrite message only after both beats of its line have been written into the fill buffer and credited back.
-2. After ``fbrd_valid`` the fill buffer returns beat 0 on ``fb_data`` some cycles later and beat 1 in the next cycle. The slice sends no new ``fbrd_valid`` before beat 1 of the previous read.
+2. After ``fbrd_valid`` the fill buffer returns beat 0 on ``fb_data`` three or more cycles later and beat 1 in the next cycle. The slice sends no new ``fbrd_valid`` before beat 1 of the previous read.
 3. A write's response is a single beat with ``sresp_last`` high, status 1 or 2 and data 0.
 4. ``mesh_tx`` sends the flits of a message in consecutive cycles.
+5. When messages wait on several channels, the slice sends the response channel first, then the invalidation channel, then the request channel.
+6. The outgoing slot of a MemWrite stays taken until MemWriteAck. ``ofree_valid`` frees only the slots of Data.

@@ -9,21 +9,20 @@ Leie-LLC is the shared last-level cache of one eight-core cluster in a processor
 
 The top level ``leie_llc`` contains four placed instances of the hardened partition ``leie_slice`` and the logic between them. Each slice holds 16 KB as 64 sets of four ways of 64-byte lines, keeps the directory of its home lines and has its own miss buffer. The top selects the slice of each request, connects ports and slices through two crossbars, sends invalidations, and holds the mesh interface, a shared fill and eviction buffer and the configuration decoder. The ports and the configuration registers are specified in the Leie-LLC Interface Specification.
 
-The size of each level is given in the following table. The cell counts are placed cells and are estimates.
+The planned size of each level is given in the following table. The cell counts are the plan's estimates of placed cells.
 
-+----------------------+-----------+------------+----------------------------------------------------+
-| Level                | Instances | Cells each | SRAM macros each                                   |
-+======================+===========+============+====================================================+
-| ``leie_slice``       | 4         | 22,000     | 1 fakeram7_64x256 (tag), 4 fakeram_256x128 (data), |
-|                      |           |            | 1 fakeram_256x64 (check bits)                      |
-+----------------------+-----------+------------+----------------------------------------------------+
-| ``leie_llc`` own     | 1         | 16,000     | 2 fakeram7_64x256 (fill and eviction buffer)       |
-| logic                |           |            |                                                    |
-+----------------------+-----------+------------+----------------------------------------------------+
-| Total                |           | 104,000    | 26                                                 |
-+----------------------+-----------+------------+----------------------------------------------------+
++------------------------+-----------+--------------------+----------------------------------------------------+
+| Level                  | Instances | Planned cells each | SRAM macros each                                   |
++========================+===========+====================+====================================================+
+| ``leie_slice``         | 4         | 22,000             | 1 fakeram7_64x256 (tag), 4 fakeram_256x128 (data), |
+|                        |           |                    | 1 fakeram_256x64 (check bits)                      |
++------------------------+-----------+--------------------+----------------------------------------------------+
+| ``leie_llc`` own logic | 1         | 16,000             | 2 fakeram7_64x256 (fill and eviction buffer)       |
++------------------------+-----------+--------------------+----------------------------------------------------+
+| Total                  |           | 104,000            | 26                                                 |
++------------------------+-----------+--------------------+----------------------------------------------------+
 
-Each SRAM input can need several hold buffers, so the cells are counted after synthesis and again after placement repair. The miss buffer depth ``MISS_ENTRIES`` (section 5.6) is then set within its permitted range to bring the placed count nearest 104,000. The SRAM clock pins are fed from the register clock tree to keep the number of hold buffers small.
+Cells are counted after synthesis and again after placement repair, because each SRAM input can need several hold buffers. The miss buffer depth ``MISS_ENTRIES`` (section 5.6) sets the cell count within its permitted range (Leie-LLC Design Review, finding R11). It is 4, the bottom of the range, because both levels synthesize well above the plan's estimate. With eight entries a slice came to about 33,000 ASAP7 cells, of which each entry costs about 780, and the top's own logic to about 35,000. The SRAM clock pins are fed from the register clock tree to keep the number of hold buffers small.
 
 2. Addressing and Line State
 ============================
@@ -129,9 +128,9 @@ The reset walk (section 9) writes each set word with every field zero except the
 2.4 Replacement
 ---------------
 
-The four LRU ages of a set are always a permutation of 0 to 3, where 0 marks the most recently used way. A hit by a cluster request or a remote GetS, and the install of a line, set that way's age to 0 and add one to the age of every way whose age was smaller. Other lookups leave the ages unchanged.
+The four LRU ages of a set are always a permutation of 0 to 3, where 0 marks the most recently used way. A read hit, a write hit on a home line, a remote GetS hit and the install of a line set that way's age to 0 and add one to the age of every way whose age was smaller. Other lookups leave the ages unchanged.
 
-The victim of a fill is chosen among the ways that are neither disabled by configuration nor busy. It is taken from the first class that is not empty in the following order, and within that class it is the way with the highest age:
+The victim of a fill is chosen among the ways that are neither disabled by configuration nor busy. When configuration disables all four ways, way 0 still takes new lines, so that home lines always have a place. The victim is taken from the first class that is not empty in the following order, and within that class it is the way with the highest age:
 
 1. invalid ways
 2. replicas
@@ -139,7 +138,7 @@ The victim of a fill is chosen among the ways that are neither disabled by confi
 4. dirty home lines without sharers
 5. home lines with sharers
 
-A way is busy while its home line is being evicted through the invalidation engine (section 6.6). The busy bit is set when the eviction starts and cleared when its last InvAck has arrived. A request that hits a busy way waits in the miss buffer until the eviction ends. When every allowed way is busy, the fill waits in its miss buffer entry and replays.
+A victim of the last two classes is evicted before the fill can use its way (section 6.6). The way is busy from the start of the eviction until the eviction lookup invalidates it. When every allowed way is busy, the fill waits in its miss buffer entry and replays. A line may be chosen as a victim while requests for it are open in the miss buffer.
 
 3. Data and Check Bits
 ======================
@@ -225,37 +224,61 @@ The units of the top level are given in the following table.
 +--------------------+------------------------------------------------------------------+
 | Unit               | Function                                                         |
 +====================+==================================================================+
+| ``cluster_port``   | request queue of two entries and response register of one        |
+|                    | cluster port, count of its open requests                         |
++--------------------+------------------------------------------------------------------+
 | ``home_select``    | slice of each cluster request from its address, home cluster and |
-|                    | rotational ID (section 2.2)                                      |
+|                    | rotational ID (section 2.2), one for each port in the request    |
+|                    | crossbar                                                         |
 +--------------------+------------------------------------------------------------------+
-| ``request_xbar``   | 4x4 crossbar from the port registers to the slices, round robin  |
-|                    | among ports at each slice, with a local request queue of four    |
-|                    | entries per slice held by credits                                |
+| ``request_xbar``   | 4x4 crossbar from the port queues to the slices, round robin     |
+|                    | among ports at each slice, four credits for the local request    |
+|                    | queue of each slice                                              |
 +--------------------+------------------------------------------------------------------+
-| ``response_xbar``  | 4x4 crossbar from the slices to the ports, with a skid buffer of |
-|                    | four beats per slice, round robin among slices at each port, the |
-|                    | two beats of a line kept together                                |
+| ``response_xbar``  | 4x4 crossbar from the slices to the ports and the fill buffer,   |
+|                    | with a skid buffer of four beats per slice, round robin among    |
+|                    | slices at each port, the two beats of a line kept together       |
 +--------------------+------------------------------------------------------------------+
-| ``inval_engine``   | eight upgrade entries, two for each slice, one Inv flit per      |
-|                    | cycle, InvAck counting                                           |
+| ``inval_engine``   | eight entries, two for each slice, one Inv flit per cycle,       |
+|                    | InvAck counting                                                  |
 +--------------------+------------------------------------------------------------------+
-| ``mesh_tx``        | message queues of two entries per slice and channel, flit        |
-|                    | format, output credit counters                                   |
+| ``mesh_tx``        | message queues of two entries per slice and channel, one round   |
+|                    | robin over all sources, output credit counters, line stage       |
+|                    | register and flit register                                       |
 +--------------------+------------------------------------------------------------------+
-| ``mesh_rx``        | input flit buffers of each channel, message decode and steering, |
-|                    | credit return                                                    |
+| ``mesh_rx``        | input flit register, buffers of four flits for the request and   |
+|                    | invalidation channels, message steering, credit return           |
 +--------------------+------------------------------------------------------------------+
 | ``fill_buffer``    | 64 line slots on two fakeram7_64x256 macros, for fills and       |
 |                    | outgoing lines                                                   |
 +--------------------+------------------------------------------------------------------+
-| ``config_decoder`` | configuration registers, drain and walk control, ConfigAck       |
+| ``config_decoder`` | configuration registers, queue of two packets, drain and walk    |
+|                    | control, ConfigAck                                               |
 +--------------------+------------------------------------------------------------------+
 
-The invalidation engine takes a non-empty sharer vector and the line address from a slice into one of that slice's two entries. Each cycle it picks the next target of one entry, in round robin among the active entries, with a find-next-and-clear on the entry's remaining vector, and sends one Inv. That step is fixed to one cycle. The vector is registered at the slice boundary and again at the engine input, and the Inv flit is registered at the mesh output, so the path from a slice to the mesh pins is split into three cycles. The engine counts the InvAcks of each entry and signals the slice when the last has arrived.
+The invalidation engine takes a non-empty sharer vector and the line address from a slice into one of that slice's two entries. It stays on its current entry until that entry's last Inv has been sent and then serves the waiting entries in round robin. Each Inv that ``mesh_tx`` takes clears the lowest cluster from the entry's remaining vector with a find-next-and-clear, so the Invs of an entry go out in ascending cluster order, at most one per cycle. That step is fixed to one cycle. The vector is registered at the slice boundary and again at the engine input, and the Inv flit is registered at the mesh output, so the path from a slice to the mesh pins is split into three cycles. The first Inv is on the pins three cycles after ``upg_valid`` at the earliest. The engine counts the InvAcks of each entry and pulses ``upg_done`` four cycles after the last InvAck is on the pins.
 
-A fill buffer slot number is {slice, local}, so slice s owns slots 16s to 16s+15. Local slot k below ``MISS_ENTRIES`` belongs to miss buffer entry k, and local slots 12 to 15 hold the lines of outgoing Data messages. Fill buffer macro 0 holds bytes 0 to 31 and macro 1 bytes 32 to 63 of each slot, at the slot number. A poison flag for each half of a slot is kept in flops. The slot of a miss is reserved with its entry, so Data and MemData always have a place to land.
+A fill buffer slot number is {slice, local}, so slice s owns slots 16s to 16s+15. Local slot k below ``MISS_ENTRIES`` belongs to miss buffer entry k, so Data and MemData always have a place to land. Local slots 12 to 15 are the slice's outgoing slots, which hold the lines of Data messages, evictions and writebacks. The local slots between are not used. Fill buffer macro 0 holds bytes 0 to 31 and macro 1 bytes 32 to 63 of each slot, at the slot number. The poison bits of a line travel with it, from ``mesh_rx`` to the slice with the slot response and from the slice to ``mesh_tx`` with the message.
 
-``mesh_tx`` sends the response channel first, then the invalidation channel, then the request channel, and chooses in round robin among the sources of one channel. The sources are the four slices, the invalidation engine and the configuration decoder. It starts a message only when it holds credits for all of its flits.
+Each fill buffer macro serves one access per cycle, in the order of priority given in the following table.
+
++-------------------+----------------------+------------------------+--------------------------------+
+| Macro             | First                | Second                 | Third                          |
++===================+======================+========================+================================+
+| 0, bytes 0 to 31  | line half from the   | line read of           | outgoing beats from the        |
+|                   | mesh                 | ``mesh_tx``            | response crossbar and fill     |
+|                   |                      |                        | reads of the slices, in turn   |
++-------------------+----------------------+------------------------+--------------------------------+
+| 1, bytes 32 to 63 | second half of a     | line half from the     | outgoing beats from the        |
+|                   | line read started in | mesh                   | response crossbar              |
+|                   | the previous cycle   |                        |                                |
++-------------------+----------------------+------------------------+--------------------------------+
+
+A line read takes macro 0 in its first cycle and macro 1 in the next. No read starts when the mesh writes half 0 in that cycle or half 1 in the next. Fill reads share the ``fb_data`` register, so two of them never start in consecutive cycles, and beat 0 is on ``fb_data`` three cycles after ``fbrd_valid`` at the earliest.
+
+``mesh_tx`` keeps a queue of two messages for each slice and channel. Each cycle it chooses one message by round robin over its 14 sources (the twelve slice queues, the invalidation engine and the configuration decoder), and the message takes the link credits of all its flits at once. A single-flit message goes straight to the flit register. Data and MemWrite first wait one cycle in the line stage register and then read their line from the fill buffer, so that their flits follow in consecutive cycles. When the second line flit of a Data from an outgoing slot is on the pins, ``ofree_valid`` frees that slot. The slot of a MemWrite is kept until MemWriteAck.
+
+``mesh_rx`` registers each flit at the pins. Flits of the request and invalidation channels wait in buffers of four entries. A flit of the response channel is never held and is consumed one cycle after the input register, so that channel has no buffer.
 
 Every signal between a slice and the top leaves a flop on its driving side, so no combinational path crosses the partition boundary. Flow control across the boundary uses credits, never ready signals. The partition interface is listed in the Leie-LLC Interface Specification, section 7.
 
@@ -271,23 +294,24 @@ A slice starts one lookup every two cycles. The stages of a cluster read that hi
 | Cycle | Place | Work                                                       | Macro edge at the  |
 |       |       |                                                            | end                |
 +=======+=======+============================================================+====================+
-| 0     | port  | request handshake into the port register                   |                    |
+| 0     | port  | request handshake into the port queue                      |                    |
 +-------+-------+------------------------------------------------------------+--------------------+
 | 1     | top   | home select, request crossbar arbitration, crossbar        |                    |
 |       |       | register                                                   |                    |
 +-------+-------+------------------------------------------------------------+--------------------+
-| 2     | slice | source arbitration and reservation, tag macro address      | tag read           |
+| 2     | slice | source arbitration against the reservations, tag macro     | tag read           |
+|       |       | address                                                    |                    |
 +-------+-------+------------------------------------------------------------+--------------------+
 | 3     | slice | tag compare, hit way, data and check-bit macro address,    | data and check     |
-|       |       | release of unused reservations                             | read               |
+|       |       | miss buffer search                                         | read               |
 +-------+-------+------------------------------------------------------------+--------------------+
-| 4     | slice | data and check words, syndrome, new tag word into the tag  |                    |
-|       |       | write-back register                                        |                    |
+| 4     | slice | data and check words, syndrome, outcome, new tag word into |                    |
+|       |       | the tag write-back register                                |                    |
 +-------+-------+------------------------------------------------------------+--------------------+
 | 5     | slice | correction, merge of write data and new check byte, data   | tag write          |
 |       |       | write-back register, slice response register               |                    |
 +-------+-------+------------------------------------------------------------+--------------------+
-| 6     | top   | response crossbar skid register                            | data and check     |
+| 6     | top   | response crossbar skid buffer                              | data and check     |
 |       |       |                                                            | write              |
 +-------+-------+------------------------------------------------------------+--------------------+
 | 7     | top   | port response register                                     |                    |
@@ -300,7 +324,7 @@ The path from the tag macro output through the compare to the data macro address
 5.2 Macro Phases
 ----------------
 
-A slice alternates tag-phase and data-phase cycles. The tag macro reads at the end of a tag-phase cycle and writes at the end of a data-phase cycle. The data and check-bit macros read at the end of a data-phase cycle and write at the end of a tag-phase cycle. Cycle 2 of every lookup is a tag-phase cycle. A cluster request passes from the crossbar register straight to the tag address when the local queue is empty, and waits one cycle when it arrives in a data-phase cycle. All slices leave reset in the same cycle and share one phase.
+A slice alternates tag-phase and data-phase cycles. The tag macro reads at the end of a tag-phase cycle and writes at the end of a data-phase cycle. The data and check-bit macros read at the end of a data-phase cycle and write at the end of a tag-phase cycle. Cycle 2 of every lookup is a tag-phase cycle. A cluster request passes from the crossbar register straight to the tag address when the local queue is empty, and waits one cycle when it arrives in a data-phase cycle, so a hit takes 8 cycles in one phase and 9 in the other. All slices leave reset in the same cycle and share one phase.
 
 5.3 Write-back Registers and Bypasses
 -------------------------------------
@@ -314,78 +338,111 @@ A write's merged data word and its check word wait in the data write-back regist
 
 The lookup sources of a slice are given in the following table, highest priority first.
 
-+----------+--------------------------------------------------------------------+
-| Priority | Source                                                             |
-+==========+====================================================================+
-| 1        | fill of a line from the fill buffer                                |
-+----------+--------------------------------------------------------------------+
-| 2        | replay of a held miss buffer entry                                 |
-+----------+--------------------------------------------------------------------+
-| 3        | Inv from the mesh, from a queue of two entries                     |
-+----------+--------------------------------------------------------------------+
-| 4        | configuration walk or reset walk                                   |
-+----------+--------------------------------------------------------------------+
-| 5        | mesh request (GetS or WriteReq) from a queue of two entries, and   |
-|          | cluster request from the local queue, taken in turn when both wait |
-+----------+--------------------------------------------------------------------+
++----------+----------------------------------------------------------------------+
+| Priority | Source                                                               |
++==========+======================================================================+
+| 1        | reset walk, one set every two cycles until it ends                   |
++----------+----------------------------------------------------------------------+
+| 2        | fill of a line from the fill buffer                                  |
++----------+----------------------------------------------------------------------+
+| 3        | lookup of a miss buffer entry (replay or completion) or of an        |
+|          | outgoing slot (eviction), in round robin among them                  |
++----------+----------------------------------------------------------------------+
+| 4        | Inv from a queue of two entries, mesh request (GetS or WriteReq)     |
+|          | from a queue of two entries, cluster request from the local queue of |
+|          | four entries, and configuration walk, taken in turn                  |
++----------+----------------------------------------------------------------------+
 
-A cluster request that waits on a miss buffer limit stays at the head of the local queue. It does not hold back the mesh request source.
+A source issues only when it holds its reservations (section 5.5). A cluster request that waits on the replica limit stays at the head of the local queue and does not hold back the other sources of priority 4.
 
 5.5 Resource Reservation
 ------------------------
 
-A lookup is issued in cycle 2 only when it holds every resource that any of its possible outcomes needs, so the pipeline never stalls after the tag read. Reservations that the outcome does not use are released in cycle 3. The reserved resources are given in the following table.
+A lookup is issued in cycle 2 only when the resources left cover every resource that any of its outcomes can need, so the pipeline never stalls after the tag read. The resources left are worked out in the cycle before each issue cycle. They count the lookup in cycle 3 at its full reservation and the outcome in cycles 5 and 6 at the beats and the message that it still has to push. Reservations that the outcome does not use lapse when it is decided in cycle 4. The resources are given in the following table.
 
-+--------------------+------------------+----------------------------------------------+
-| Resource           | Number per slice | Used by                                      |
-+====================+==================+==============================================+
-| miss buffer entry  | ``MISS_ENTRIES`` | a miss, a forwarded write, an upgrade, an    |
-|                    |                  | eviction, a writeback or a held request      |
-+--------------------+------------------+----------------------------------------------+
-| upgrade credit     | 2                | an upgrade or an eviction through the        |
-|                    |                  | invalidation engine                          |
-+--------------------+------------------+----------------------------------------------+
-| response space     | 4 beats          | beats to a cluster port or into the fill     |
-|                    |                  | buffer                                       |
-+--------------------+------------------+----------------------------------------------+
-| message space      | 2 per channel    | a message to ``mesh_tx``                     |
-+--------------------+------------------+----------------------------------------------+
-| outgoing Data slot | 4                | the line of a Data message                   |
-+--------------------+------------------+----------------------------------------------+
++--------------------+----------------------+----------------------------------------------+
+| Resource           | Number per slice     | Used by                                      |
++====================+======================+==============================================+
+| miss buffer entry  | ``MISS_ENTRIES``     | a request that misses, is forwarded,         |
+|                    |                      | upgrades or is held                          |
++--------------------+----------------------+----------------------------------------------+
+| replica entry      | ``MISS_ENTRIES`` - 1 | an entry that holds a cluster request for a  |
+|                    |                      | replica line                                 |
++--------------------+----------------------+----------------------------------------------+
+| engine credit      | 2                    | an upgrade, or an eviction through the       |
+|                    |                      | invalidation engine                          |
++--------------------+----------------------+----------------------------------------------+
+| response space     | 5 queue beats and 4  | beats to a cluster port or into the fill     |
+|                    | skid credits         | buffer                                       |
++--------------------+----------------------+----------------------------------------------+
+| message space      | 2 per channel        | a message to ``mesh_tx``                     |
++--------------------+----------------------+----------------------------------------------+
+| outgoing slot      | 4, local slots 12 to | the line of a Data message, an eviction or a |
+|                    | 15                   | writeback                                    |
++--------------------+----------------------+----------------------------------------------+
+
+The reservation of each kind of lookup is given in the following table. Channel 0 is the request channel, channel 1 the invalidation channel and channel 2 the response channel.
+
++--------------------------------------+----------------------------------------------------+
+| Lookup                               | Reserved                                           |
++======================================+====================================================+
+| cluster request for a home line      | entry, 2 beats for a read or 1 for a write,        |
+|                                      | channel 1 space, engine credit for a write         |
++--------------------------------------+----------------------------------------------------+
+| cluster request for a replica line   | entry, replica entry, 2 beats for a read, channel  |
+|                                      | 0 space                                            |
++--------------------------------------+----------------------------------------------------+
+| mesh request                         | entry, channel 1 and channel 2 space, 2 beats and  |
+|                                      | an outgoing slot for a GetS, engine credit for a   |
+|                                      | WriteReq                                           |
++--------------------------------------+----------------------------------------------------+
+| replay                               | as for the request, without an entry               |
++--------------------------------------+----------------------------------------------------+
+| Inv                                  | channel 2 space                                    |
++--------------------------------------+----------------------------------------------------+
+| fill                                 | outgoing slot, engine credit, 2 beats for a read   |
+|                                      | or 1 for a cluster write, channel 2 space for a    |
+|                                      | mesh request                                       |
++--------------------------------------+----------------------------------------------------+
+| completion                           | 1 beat for a cluster write, channel 2 space for a  |
+|                                      | WriteReq                                           |
++--------------------------------------+----------------------------------------------------+
+| eviction                             | 2 beats, channel 1 space                           |
++--------------------------------------+----------------------------------------------------+
+| configuration walk                   | outgoing slot, engine credit                       |
++--------------------------------------+----------------------------------------------------+
 
 5.6 Miss Buffer
 ---------------
 
-The miss buffer holds ``MISS_ENTRIES`` entries in each slice. The planned value is 8 and the permitted range is 4 to 12. Every request that misses or must be held takes its own entry. The kinds of entry are given in the following table.
+The miss buffer holds ``MISS_ENTRIES`` entries in each slice. The default is 4 (section 1) and the permitted range is 4 to 12. Every request that misses or must be held takes its own entry. The kinds of entry are given in the following table.
 
-+-----------------+------------------------------------------+------------------------------------+
-| Kind            | Opened by                                | Ends when                          |
-+=================+==========================================+====================================+
-| replica miss    | a cluster read that misses a replica     | its Data has been installed, or    |
-|                 | line, sending GetS                       | returned once when marked          |
-+-----------------+------------------------------------------+------------------------------------+
-| forwarded write | a cluster write to a replica line,       | WriteAck arrives                   |
-|                 | sending WriteReq                         |                                    |
-+-----------------+------------------------------------------+------------------------------------+
-| home miss       | a miss on a home line, sending MemRead   | MemData has been installed         |
-+-----------------+------------------------------------------+------------------------------------+
-| upgrade         | a write to a read-only home line with    | the last InvAck arrives            |
-|                 | sharers                                  |                                    |
-+-----------------+------------------------------------------+------------------------------------+
-| eviction        | a fill whose victim is a home line with  | the last InvAck arrives            |
-|                 | sharers                                  |                                    |
-+-----------------+------------------------------------------+------------------------------------+
-| writeback       | a fill whose victim is dirty, sending    | MemWriteAck arrives                |
-|                 | MemWrite                                 |                                    |
-+-----------------+------------------------------------------+------------------------------------+
-| held            | a request whose line has an open entry   | its replay                         |
-+-----------------+------------------------------------------+------------------------------------+
++------------------+------------------------------------------+------------------------------------+
+| Kind             | Opened by                                | Ends when                          |
++==================+==========================================+====================================+
+| replica miss     | a cluster read that misses a replica     | its Data has been installed and    |
+|                  | line, sending GetS                       | returned, or returned once when    |
+|                  |                                          | marked                             |
++------------------+------------------------------------------+------------------------------------+
+| forwarded write  | a cluster write to a replica line,       | its completion lookup after        |
+|                  | sending WriteReq                         | WriteAck                           |
++------------------+------------------------------------------+------------------------------------+
+| home miss        | a miss on a home line, sending MemRead   | MemData has been installed         |
++------------------+------------------------------------------+------------------------------------+
+| upgrade          | a cluster write that hits a home line    | its completion lookup after the    |
+|                  | with sharers, or a WriteReq that hits    | last InvAck                        |
++------------------+------------------------------------------+------------------------------------+
+| held             | a request whose line has an open entry,  | its replay                         |
+|                  | eviction or writeback                    |                                    |
++------------------+------------------------------------------+------------------------------------+
 
-A lookup whose line matches an open entry of any kind waits behind the youngest entry of that line, even when its tag hits. The entry records a pointer to the entry that it waits on, and the youngest entry of each line carries a tail bit. When an entry ends, the entry waiting on it replays its lookup. This keeps the order of requests to one line, holds every request to a line with an open upgrade, and keeps a marked miss from taking further requests.
+A new request waits behind the youngest open entry of its line, even when its tag hits, and otherwise behind an open eviction or writeback of its line. The entry records what it waits on, and the youngest entry of each line carries a tail bit. When that entry or outgoing slot is freed, the waiting entry replays its lookup. A replayed request is the oldest of its line and waits only for an eviction or writeback. This keeps the order of requests to one line, holds every request to a line with an open upgrade, keeps a marked miss from taking further requests and keeps a re-read from overtaking a MemWrite.
 
-Replica misses and forwarded writes may use at most ``MISS_ENTRIES`` - 1 entries, so one entry is always left for home lines.
+Replica misses and forwarded writes may use at most ``MISS_ENTRIES`` - 1 entries, so one entry is always left for home lines. The limit counts every entry that holds a cluster request for a replica line, held requests included.
 
-A fill needs no second entry. The filling entry takes on the writeback or eviction of the victim, and the requests that waited for the filled line replay once it has been installed.
+A write completes through the pipeline. When WriteAck or the last InvAck has arrived, the entry issues a completion lookup, which sends the write-done beat to the port or WriteAck to the writer.
+
+A fill never needs a free entry, which avoids a deadlock when every entry waits for a fill. When the victim must be evicted, the eviction takes an outgoing slot (section 6.6), and the fill waits until the way is freed, reads its line from the fill buffer again and replays. The requests that waited for the filled line replay once it has been installed.
 
 6. Coherence
 ============
@@ -493,11 +550,15 @@ The handling of writes is given in the following table.
 | write to a replica line, hit   | WriteReq to the home cluster, and the write is done when     |
 | or miss                        | WriteAck arrives                                             |
 +--------------------------------+--------------------------------------------------------------+
-| remote WriteReq at home        | handled as a cluster write at home, and WriteAck is sent     |
-|                                | when that write is done                                      |
+| remote WriteReq hit at home    | handled as an upgrade whose vector also holds the writer,    |
+|                                | even when no sharer is set, so WriteAck follows the writer's |
+|                                | InvAck                                                       |
++--------------------------------+--------------------------------------------------------------+
+| remote WriteReq miss at home   | MemRead, then the line is installed dirty with the word      |
+|                                | merged, and WriteAck is sent at once                         |
 +--------------------------------+--------------------------------------------------------------+
 
-The home invalidates every cluster in the vector. The writer's own replica of the line, when it has one, is among them and is removed by its Inv before the WriteAck is sent. While an upgrade is open, every request for the line waits in the miss buffer and replays when the upgrade ends.
+The home invalidates every cluster in the vector. A cluster that writes to a replica line therefore loses its own replica before its WriteAck arrives. While an upgrade is open, every request for the line waits in the miss buffer and replays when the upgrade ends.
 
 6.4 Invalidation at a Replica Holder
 ------------------------------------
@@ -509,43 +570,65 @@ A marked miss returns its Data once to the request that opened it and does not i
 6.5 Memory
 ----------
 
-A home line is read from memory with MemRead and written back with MemWrite. Memory messages carry destination cluster 0, and the mesh steers them by address. The outgoing line of a writeback stays in its fill buffer slot until MemWriteAck arrives.
+A home line is read from memory with MemRead and written back with MemWrite. Memory messages carry destination cluster 0, and the mesh steers them by address. The outgoing line of a writeback stays in its outgoing slot until MemWriteAck arrives.
 
 6.6 Eviction
 ------------
 
 A fill that needs a way evicts the victim chosen as in section 2.4. The handling of each kind of victim is given in the following table.
 
-+---------------------------------+----------------------------------------------------------+
-| Victim                          | Action                                                   |
-+=================================+==========================================================+
-| invalid way or replica          | dropped without a message                                |
-+---------------------------------+----------------------------------------------------------+
-| clean home line without sharers | dropped without a message                                |
-+---------------------------------+----------------------------------------------------------+
-| dirty home line without sharers | the line is copied to the filling entry's slot and sent  |
-|                                 | as MemWrite, and the entry becomes a writeback entry     |
-|                                 | until MemWriteAck                                        |
-+---------------------------------+----------------------------------------------------------+
-| home line with sharers          | the vector goes to the invalidation engine and the way   |
-|                                 | is marked busy. The fill waits for the last InvAck and   |
-|                                 | replays, and a dirty victim is then written back as      |
-|                                 | above.                                                   |
-+---------------------------------+----------------------------------------------------------+
++----------------------------------+----------------------------------------------------------+
+| Victim                           | Action                                                   |
++==================================+==========================================================+
+| invalid way or replica           | dropped without a message                                |
++----------------------------------+----------------------------------------------------------+
+| clean home line without sharers  | dropped without a message                                |
++----------------------------------+----------------------------------------------------------+
+| dirty home line without sharers  | the way is marked busy and a free outgoing slot 12+j is  |
+|                                  | taken. The eviction lookup copies the line to slot 12+j, |
+|                                  | sends MemWrite with id and slot 12+j, and invalidates    |
+|                                  | the way. The slot is held until MemWriteAck.             |
++----------------------------------+----------------------------------------------------------+
+| home line with sharers           | the vector goes to the invalidation engine, the way is   |
+|                                  | marked busy and a free outgoing slot waits for           |
+|                                  | ``upg_done``. The eviction lookup then writes the line   |
+|                                  | back as above if it is dirty and invalidates the way.    |
++----------------------------------+----------------------------------------------------------+
 
-A miss searches the open entries first. A miss to a line that is being written back waits behind the writeback entry, so a re-read cannot overtake the MemWrite on the unordered mesh. The same paths empty the ways that configuration disables and serve a flush.
+The fill waits until the way is freed, then reads its line from the fill buffer again and replays. A request for the evicted line waits behind the outgoing slot, so a re-read cannot overtake the MemWrite on the unordered mesh, and after MemWriteAck it reads memory. Evictions and writebacks never use a miss buffer entry. The configuration walk empties ways by the same path.
 
 7. Configuration
 ================
 
-A Config packet addressed to this cluster sets the rotational ID, the disabled ways and replication enable, and can ask for a flush. Its fields and the reset values of the registers are given in the Leie-LLC Interface Specification, section 4. The configuration decoder handles a packet in the following steps:
+A Config packet addressed to this cluster sets the rotational ID, the disabled ways and replication enable, and can ask for a flush. Its fields and the reset values of the registers are given in the Leie-LLC Interface Specification, section 4. The configuration decoder queues up to two packets behind the one in progress. A further packet waits at the head of the request channel in ``mesh_rx``, and the mesh requests behind it wait too. The decoder handles a packet in the following steps, counted from the Config flit on ``mesh_in`` as cycle 0 when no request is queued ahead of it:
 
-1. Stop. Every cluster port holds ``req_ready`` low. A newly disabled way gets no further allocation from this point. Mesh requests and Invs continue to be served.
-2. Drain. The decoder waits until every cluster request already accepted has finished and every upgrade open at the packet's arrival has ended. Requests that arrive later from the mesh, and the upgrades they open, are not waited for, so steady remote traffic cannot prolong the drain.
-3. Apply. The new rotational ID and replication enable take effect. A walk of all 64 sets then invalidates every replica when the rotational ID changed or replication was turned off, and empties the newly disabled ways. A flush walks every way, writes back dirty home lines, invalidates the sharers of home lines and drops replicas, and the ways stay enabled.
-4. Acknowledge. ConfigAck is sent to the packet's source when the walk has ended and its writebacks and invalidations have been acknowledged. The cluster ports then resume.
+1. Stop. The decoder takes the packet from its queue and applies the new ``way_disable`` at once, so a newly disabled way gets no further allocation from cycle 4 in the slices. ``clP_req_ready`` is low at every port from cycle 6. Mesh requests and Invs continue to be served.
+2. Drain. The decoder waits until every cluster request already accepted has finished and every upgrade open at the packet's arrival has ended. A request has finished when its last beat has entered the port response register. The upgrades open at arrival are the busy engine entries and any upgrade in the engine's input register. Requests that arrive later from the mesh, and the upgrades they open, are not waited for, so steady remote traffic cannot prolong the drain.
+3. Apply. Two cycles after the drain is complete, the new rotational ID and replication enable take effect, and one cycle later ``walk_start`` starts a walk of all 64 sets in every slice. The walk invalidates every replica when the rotational ID changed or replication was turned off, and empties the newly disabled ways. A flush empties every way, writing back dirty home lines, invalidating the sharers of home lines and dropping replicas, and the ways stay enabled. When nothing changes, no walk is made. Each walk lookup starts at most one eviction, and a set is looked up again until none of its lines needs one.
+4. Acknowledge. A slice raises ``walk_done`` when its walk has passed set 63 and no outgoing slot holds an eviction or writeback. ConfigAck goes to the packet's source three cycles after the last ``walk_done``, once ``mesh_tx`` has a response-channel credit and gives it its turn. The cluster ports reopen two cycles after the ConfigAck flit.
+
+The time from the Config flit to the ConfigAck flit is about 10 + D + W + 3 + A cycles, with the terms given in the following table.
+
++--------+--------------------------------------------------------------------------+
+| Term   | Meaning                                                                  |
++========+==========================================================================+
+| D      | drain, from the start of the drain until every accepted request has      |
+|        | finished and every upgrade open at arrival has ended                     |
++--------+--------------------------------------------------------------------------+
+| W      | walk, from ``walk_start`` to the last ``walk_done``. It takes at least   |
+|        | 256 cycles, because a slice issues a walk lookup every four cycles, and  |
+|        | longer when sets are looked up again or evictions wait for InvAcks and   |
+|        | MemWriteAck.                                                             |
++--------+--------------------------------------------------------------------------+
+| A      | wait for a response-channel credit and the turn of ``mesh_tx``, up to 26 |
+|        | cycles while the router returns credits                                  |
++--------+--------------------------------------------------------------------------+
+
+The testbench checks every ConfigAck against a bound of 6,000 cycles after its Config, which is the verified figure. The slowest packet of the ``+test=config`` run took 1,079 cycles.
 
 The mesh is served during the drain because two clusters configured at the same time would otherwise each hold the other's GetS. The drain waits for every accepted cluster request, because a request accepted before a change of rotational ID was sent to the slice of the old ID, and after the change another address would hit its line.
+
+A Config must not reach the block before cycle 140 after reset, counted as in section 9. The decoder does not wait for the reset walk, and a slice ignores ``walk_start`` while its reset walk runs, so an earlier packet that needs a walk is never acknowledged.
 
 Before a reset of this block alone, the chip stops all requests to the cluster, from its cores and from other clusters, sends a Config with flush set, and waits for ConfigAck. Without these steps dirty home lines and the sharer vectors are lost, and other clusters keep replicas that no home will invalidate.
 
@@ -576,18 +659,20 @@ The port budgets of the base design and of the change order are given in the fol
 | other ports | 400 ps | 400 ps | 400 ps     | 400 ps      |
 +-------------+--------+--------+------------+-------------+
 
-A slice is constrained with 600 ps of input delay and 600 ps of output delay on its signal ports. Both ends of each crossing are flops, and timing across the hierarchy is also checked flat.
+A slice is constrained with 300 ps of input delay and 300 ps of output delay on its signal ports. Each figure is the top register's share of the cycle, made of its clock-to-output or setup time, one buffered band wire and the clock skew at that register. Both ends of each crossing are flops, and timing across the hierarchy is also checked flat.
+
+The flow's own constraints leave ``scan_en`` free, so that hold is repaired on the shift paths as well. Its paths get ten core clock periods for setup and keep their hold check at the launching edge, because ``scan_en`` switches only between shift cycles of the 10 ns scan clock. The sign-off modes set ``scan_en`` by case analysis instead.
 
 9. Reset
 ========
 
-The reset ``rst_n`` is synchronous and active low. It is registered by two flops near its pin and by one more register stage in each slice. Its minimum length is 8 cycles, counted as clock edges that sample ``rst_n`` low. That covers the three register stages and the reset delay of the router's end of the mesh link.
+The reset ``rst_n`` is synchronous and active low. Two flops near its pin reset the top's logic, a third flop for each slice drives that slice's ``rst_n``, and each slice registers it once more. The top's logic therefore enters and leaves reset two cycles after the pin, and a slice's logic four cycles after it. The minimum length of ``rst_n`` is 8 cycles, counted as clock edges that sample ``rst_n`` low. That covers these register stages and the reset delay of the router's end of the mesh link.
 
-From the first edge that samples ``rst_n`` low, the block accepts no transfer on any port. While ``rst_n`` is low, ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` are low, and flits on ``mesh_in`` are ignored. Requests and messages in flight are lost.
+The outputs ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` come from flops that ``rst_n`` clears, and each is also gated by ``rst_n`` itself. They are therefore low in every cycle in which ``rst_n`` is low, the first one included, and the block accepts no transfer on any port at an edge that samples ``rst_n`` low. Flits on ``mesh_in`` are ignored while ``rst_n`` is low. Requests and messages in flight are lost. ``clP_rsp_tag``, ``clP_rsp_last`` and ``clP_rsp_status`` are reset to 0.
 
-Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set per two cycles, which takes 128 cycles. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until the walk has ended and rises no later than cycle 140. Mesh requests that arrive during the walk wait in the input buffers.
+Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set every two cycles, and raises ``init_done`` 133 cycles after its ``rst_n`` rises. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until every slice has ended its walk and rises in cycle 139, a few cycles later when mesh requests waited for the walk. Mesh requests and Invs that arrive during the walk wait in the input buffers and slice queues and are served after it. A Config must not arrive before cycle 140 (section 7).
 
-Neither end of the mesh link sends a credit pulse before cycle 8, which is later than the internal reset delay of either end. ``mesh_tx`` starts with zero credits and counts the router's pulses. ``mesh_rx`` returns one pulse for each input buffer entry of each channel, starting in cycle 8. The router's end of the link is reset with ``rst_n``, so a reset of the block also restarts the router's credit state. The procedure before a reset of this block alone is given in section 7.
+Neither end of the mesh link sends a credit pulse before cycle 8, which is later than the internal reset delay of either end. ``mesh_tx`` starts with zero credits and counts the router's pulses. ``mesh_rx`` returns four pulses on each channel, in cycles 8 to 11. The router's end of the link is reset with ``rst_n``, so a reset of the block also restarts the router's credit state. The procedure before a reset of this block alone is given in section 7.
 
 The strap ``strap_cluster_id`` is registered and must be stable from the start of reset.
 
@@ -614,114 +699,108 @@ Each slice has four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. 
 11.1 Main Sizes
 ---------------
 
-The die is near-square and laid out around a horizontal band of top-level logic across its middle, with two slices above the band and two below. The main sizes are derived in the following table from the macro abstracts, the cell counts of section 1, an assumed 0.12 um2 per placed cell and the partition utilization of 56%. All these figures are estimates. The final die outline is recorded at RTL freeze.
+The die is near-square and laid out around a horizontal band of top-level logic across its middle, with two slices above the band and two below. The main sizes are derived in the following table from the macro abstracts, an estimated cell area and the partition utilization of 56%. They are the outlines of the trial placement of both levels and rest on the fakeram abstracts, so they are estimates. The final die outline is recorded at RTL freeze.
 
-+------------------+--------------+----------------------------------------------------------+
-| Quantity         | Value        | Derivation                                               |
-+==================+==============+==========================================================+
-| slice macro area | 7,876 um2    | 33.25 x 46.8 (tag) + 4 x 16.72 x 84.0 (data) + 16.72 x   |
-|                  |              | 42.0 (check bits)                                        |
-+------------------+--------------+----------------------------------------------------------+
-| slice cell area  | 2,640 um2    | 22,000 x 0.12                                            |
-+------------------+--------------+----------------------------------------------------------+
-| slice area       | 18,780 um2   | (7,876 + 2,640) / 0.56                                   |
-+------------------+--------------+----------------------------------------------------------+
-| slice outline    | 137 x 137 um | square of the slice area, which also holds the tag and a |
-|                  |              | data macro stacked along one edge (132.8 um)             |
-+------------------+--------------+----------------------------------------------------------+
-| band height      | 51 um        | fill buffer macro height 46.8 um and a keep-out of 2 um  |
-|                  |              | on each side                                             |
-+------------------+--------------+----------------------------------------------------------+
-| band content     | 5,032 um2    | 16,000 x 0.12 + 2 x 33.25 x 46.8, about 34% of the band  |
-+------------------+--------------+----------------------------------------------------------+
-| die width        | 294 um       | 2 x 137 + 10 (centre channel) + 10 (east channel)        |
-+------------------+--------------+----------------------------------------------------------+
-| die height       | 325 um       | 2 x 137 + 51                                             |
-+------------------+--------------+----------------------------------------------------------+
-| die area         | 0.096 mm2    | 294 x 325 um                                             |
-+------------------+--------------+----------------------------------------------------------+
++------------------+----------------------+------------------------------------------------------------+
+| Quantity         | Value                | Derivation                                                 |
++==================+======================+============================================================+
+| slice macro area | 7,876 um2            | 33.25 x 46.8 (tag) + 4 x 16.72 x 84.0 (data) + 16.72 x     |
+|                  |                      | 42.0 (check bits)                                          |
++------------------+----------------------+------------------------------------------------------------+
+| slice cell area  | 4,760 um2            | about 3,800 um2 of synthesized cells with scan flops, and  |
+|                  |                      | 25% for repair, clock tree and hold buffers                |
++------------------+----------------------+------------------------------------------------------------+
+| slice core area  | 22,560 um2           | (7,876 + 4,760) / 0.56                                     |
++------------------+----------------------+------------------------------------------------------------+
+| slice die        | 158.112 x 142.56 um  | a core of about 22,560 um2 with a 0.54 um margin, 15 um    |
+|                  |                      | wider than tall so that the die is square, sides on the    |
+|                  |                      | 0.432 um and 4.32 um grids                                 |
++------------------+----------------------+------------------------------------------------------------+
+| band height      | 51.84 um             | fill buffer macro height 46.8 um with rows kept 1.08 um    |
+|                  |                      | above and below, on the 4.32 um grid                       |
++------------------+----------------------+------------------------------------------------------------+
+| die width        | 336.312 um           | 0.432 + 2 x 158.112 + 9.72 (centre channel) + 9.936 (east  |
+|                  |                      | channel)                                                   |
++------------------+----------------------+------------------------------------------------------------+
+| die height       | 338.04 um            | 0.54 + 2 x 142.56 + 51.84 + 0.54                           |
++------------------+----------------------+------------------------------------------------------------+
+| die area         | 0.114 mm2            | 336.312 x 338.04 um                                        |
++------------------+----------------------+------------------------------------------------------------+
 
-Utilization is the area of the standard cells and macros of a partition divided by its core area. The band's utilization is not a target.
+Utilization is the area of the standard cells and macros of a partition divided by its core area. The band holds the top's cells at about 30%, and its utilization is not a target.
 
 11.2 Arrangement
 ----------------
 
-The slices are placed as four copies of one layout, so that each faces the band with the same edge and its inner corner meets the band beside the centre channel. Their places are given in the following table.
+The slices are placed as four copies of one layout, the layout of slice 2 at north-west in orientation R0, whose band edge is south and inner edge east. Each copy faces the band with that edge, and its inner corner meets the band beside the centre channel. The places are given in the following table.
 
 +-------+------------+-------------+-----------+------------+
 | Slice | Place      | Orientation | Band edge | Inner edge |
 +=======+============+=============+===========+============+
-| 0     | south-west | R0          | north     | east       |
+| 2     | north-west | R0          | south     | east       |
 +-------+------------+-------------+-----------+------------+
-| 1     | south-east | MY          | north     | west       |
+| 3     | north-east | MY          | south     | west       |
 +-------+------------+-------------+-----------+------------+
-| 2     | north-west | MX          | south     | east       |
+| 0     | south-west | MX          | north     | east       |
 +-------+------------+-------------+-----------+------------+
-| 3     | north-east | R180        | south     | west       |
+| 1     | south-east | R180        | north     | west       |
 +-------+------------+-------------+-----------+------------+
 
-The west slices meet the west edge. The centre channel between the west and east slices is 10 um wide. The east slices are set 10 um in from the east edge, and that channel is kept free for the change order. Plain top channels are at most 10 um wide and hold only wires and buffers.
+The west slices meet the west edge of the core. The centre channel between the west and east slices is 9.72 um wide. The east slices are set 9.936 um in from the east edge, and that channel is kept free for the change order. Rows exist only in the band, so the plain channels hold wires only.
 
 11.3 Slice Macros
 -----------------
 
-In a slice the macros line the two outer edges, and the logic lines the band edge and the inner edge. The macros are placed as given in the following table, in the frame of slice 0, whose outer edges are south and west. A macro in orientation R0 has its pins on its west edge.
+In a slice the macros line the two outer edges, and the logic lines the band edge and the inner edge. The macros are placed as given in the following table, in the frame of the master layout, whose outer edges are north and west. Every fakeram pin lies on the macro's west edge on M4, so orientation MY turns the pins east.
 
-+------------+--------------------------------------+-------------+--------------------------------+
-| Macro      | Place                                | Orientation | Pins                           |
-+============+======================================+=============+================================+
-| tag        | west edge, north end, next to the    | MY          | east, toward the compare logic |
-|            | band-edge logic                      |             |                                |
-+------------+--------------------------------------+-------------+--------------------------------+
-| data 0     | west edge, south end                 | MY          | east, into a 10 um channel     |
-+------------+--------------------------------------+-------------+--------------------------------+
-| data 1     | south edge, first pair               | MY          | east, into the pair's 10 um    |
-|            |                                      |             | channel                        |
-+------------+--------------------------------------+-------------+--------------------------------+
-| data 2     | south edge, first pair               | R0          | west, into the pair's channel  |
-+------------+--------------------------------------+-------------+--------------------------------+
-| data 3     | south edge, second pair              | MY          | east, into the pair's 10 um    |
-|            |                                      |             | channel                        |
-+------------+--------------------------------------+-------------+--------------------------------+
-| check bits | south edge, second pair              | R0          | west, into the pair's channel  |
-+------------+--------------------------------------+-------------+--------------------------------+
++------------+------------------------------+-------------+----------------------------------+
+| Macro      | Place                        | Orientation | Pins                             |
++============+==============================+=============+==================================+
+| tag        | south-west corner, next to   | MY          | east, toward the compare logic   |
+|            | the band-edge logic          |             |                                  |
++------------+------------------------------+-------------+----------------------------------+
+| data 3     | north-west corner            | MY          | east, into a channel of its own  |
++------------+------------------------------+-------------+----------------------------------+
+| data 0     | north edge, first pair       | MY          | east, into the pair's channel    |
++------------+------------------------------+-------------+----------------------------------+
+| data 1     | north edge, first pair       | R0          | west, into the pair's channel    |
++------------+------------------------------+-------------+----------------------------------+
+| data 2     | north edge, second pair      | MY          | east, into the pair's channel    |
++------------+------------------------------+-------------+----------------------------------+
+| check bits | north edge, second pair      | R0          | west, into the pair's channel    |
++------------+------------------------------+-------------+----------------------------------+
 
-Each macro has a standard-cell keep-out of 2 um. The macros along the south edge take 115.6 um of the slice width, which leaves a strip of about 21 um along the inner edge for logic. The tag macro is the macro nearest the compare logic. The slice pins lie on the band edge next to the inner corner, on M3 and M5. A slice routes on M1 to M6 and its macros block M1 to M4, so slice wires pass over the macros on M5 and M6.
+The pin channels are 8.64 um wide, and the pairs stand 2.16 um apart. Soft blockages keep the placer's cells out of the pin channels between the north-edge macros, which are left to wires and repair buffers. Rows stop 2.16 um beside a macro and 1.08 um above and below it. The north-edge macros take about 112 um of the slice width, which leaves a strip of about 45 um along the inner edge for logic. The tag macro is the macro nearest the compare logic. The slice pins lie on M5 along the band edge, from a quarter of the width to the inner corner, where the crossbars and the other slices meet the slice. A slice routes on M1 to M6 and its macros block M1 to M4, so slice wires pass over the macros on M5 and M6.
 
 11.4 Band and Pins
 ------------------
 
-The band holds all top-level logic. The registers of ports 2 and 3 sit at its west end, the crossbars at its centre, and the fill buffer macros, the invalidation engine and the mesh interface in its east half, with the mesh registers at the east end. The two fill buffer macros stand as a mirrored pair (MY and R0) with their pins facing a shared 10 um channel. The top routes on M1 to M7, so it crosses a slice only on M7.
+The band holds all top-level cells. The two fill buffer macros stand in its east half as a mirrored pair (MY and R0), centred in the band's height, with their pins facing a shared 8.64 um channel. The top routes on M1 to M7, so it crosses a slice only on M7.
 
 The pins of the base design are placed as given in the following table.
 
-+--------------------------------+-------+--------------------------------------------+--------------------------+
-| Ports                          | Edge  | Place                                      | Layers                   |
-+================================+=======+============================================+==========================+
-| ``cl0_*``, ``cl1_*``           | south | centred on the centre channel, port 0 to   | M3 and M5 in the         |
-|                                |       | the west and port 1 to the east            | channel, M7 over the     |
-|                                |       |                                            | slices                   |
-+--------------------------------+-------+--------------------------------------------+--------------------------+
-| ``clk``, ``rst_n``             | south | in the centre channel between ports 0 and  | M5                       |
-|                                |       | 1                                          |                          |
-+--------------------------------+-------+--------------------------------------------+--------------------------+
-| ``cl2_*``, ``cl3_*``           | west  | within the band, port 2 in its south half  | M4 and M6                |
-|                                |       | and port 3 in its north half               |                          |
-+--------------------------------+-------+--------------------------------------------+--------------------------+
-| ``strap_cluster_id``,          | west  | within the band, beside ports 2 and 3      | M4 and M6                |
-| ``scan_en``, ``scan_in``,      |       |                                            |                          |
-| ``scan_out``                   |       |                                            |                          |
-+--------------------------------+-------+--------------------------------------------+--------------------------+
-| ``mesh_*``                     | north | above slice 3, packed westward from the    | M7                       |
-|                                |       | east edge                                  |                          |
-+--------------------------------+-------+--------------------------------------------+--------------------------+
++--------------------------------+--------+--------------------------------+------------+
+| Ports                          | Edge   | Place                          | Layers     |
++================================+========+================================+============+
+| ``cl0_*``, ``cl1_*``           | south  | within 60 um of the middle of  | M7         |
+|                                |        | the centre channel             |            |
++--------------------------------+--------+--------------------------------+------------+
+| ``clk``, ``rst_n``,            | south  | in the mouth of the centre     | M7         |
+| ``strap_cluster_id``,          |        | channel                        |            |
+| ``scan_en``, ``scan_in``,      |        |                                |            |
+| ``scan_out``                   |        |                                |            |
++--------------------------------+--------+--------------------------------+------------+
+| ``cl2_*``, ``cl3_*``           | west   | within the band                | M4 and M6  |
++--------------------------------+--------+--------------------------------+------------+
+| ``mesh_*``                     | north  | above slice 3                  | M7         |
++--------------------------------+--------+--------------------------------+------------+
 
-Ports 0 and 1 reach the band through the centre channel, helped by M7 over the south slices. The mesh pins reach the band on M7 over slice 3.
+Ports 0 and 1 reach the band through the centre channel, helped by M7 over the south slices. The clock enters at the middle of the die. The mesh pins reach the band on M7 over slice 3.
 
 11.5 Change Order
 -----------------
 
-In the change order the mesh pins move to the north half of the east edge, in the router's pin order. They are packed from the centre of the east edge northward, first along the band and then beside the east channel, because wires that leave the edge beside slice 3 can only run south inside the 10 um channel. The channel gives room for the new buffers, and the mesh registers at the east end of the band keep the new wires short. The RTL, partitions, flops, floorplan, power grid and clock tree stay frozen, and at most 10% of the top-level cells are added, resized or moved.
+In the change order the mesh pins move to the north half of the east edge, in the router's pin order. They are packed from the centre of the east edge northward, first along the band and then beside the east channel, because wires that leave the edge beside slice 3 can only run south inside the 9.936 um channel. That channel has no rows, so buffers for the new wires stand in the band. The RTL, partitions, flops, floorplan, power grid and clock tree stay frozen, and at most 10% of the top-level cells are added, resized or moved.
 
 12. Power
 =========
@@ -738,7 +817,7 @@ Each level has its own grid as given in the following table.
 |                | straps on M7, M8 and M9                  |                                              |
 +----------------+------------------------------------------+----------------------------------------------+
 
-The block is fed from the chip's bump array. The bumps of each rail lie on a 40 um grid, staggered by 20 um in both directions against the other rail, and each bump is modelled as the source points on the M9 straps under its 16 um pad. On the estimated outline this gives about 50 bumps per rail.
+The block is fed from the chip's bump array. The bumps of each rail lie on a 40 um grid, staggered by 20 um in both directions against the other rail, and each bump is modelled as the source points on the M9 straps under its 16 um pad. On the trial outline of section 11.1 this gives about 70 bumps per rail.
 
 The static drop limit of 2% per rail is shared between the levels, because their drops add. The top is allowed 1.6% and a slice 0.4%. For drop analysis the macros draw the power given in the following table, and the logic draws the power of the workload run's activity.
 
@@ -754,7 +833,7 @@ The static drop limit of 2% per rail is shared between the levels, because their
 | all macros      |            | 26    | 134 mW |
 +-----------------+------------+-------+--------+
 
-The macros alone draw about 1.4 W/mm2 on the estimated die, so the top grid needs wide M8 and M9 straps.
+The macros alone draw about 1.2 W/mm2 on the trial die, so the top grid needs wide M8 and M9 straps.
 
 13. Sign-off Configuration
 ==========================

@@ -121,7 +121,9 @@ module leie_config_decoder (
   logic       inval_replicas;
   logic [3:0] evict_ways;
 
-  assign take    = (state == IDLE) & !queue_empty;
+  // A packet that arrives during the reset walk waits for it, since the
+  // slices ignore walk_start until their tag clearing has finished.
+  assign take    = (state == IDLE) & !queue_empty & (init_done_q == 4'hF);
   assign drained = ports_idle_q & (local_idle_q == 4'hF) & (upgrades_waiting == '0);
 
   assign inval_replicas = (next_rot_id != rot_id) | (cfg_repl_enable & !next_repl_enable);

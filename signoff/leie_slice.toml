@@ -44,3 +44,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every slice port meets a register of the top, so the budget is that
+# register's share of the cycle (constraints/leie_slice.core_clk.sdc).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0

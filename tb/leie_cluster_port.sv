@@ -49,6 +49,11 @@ package leie_cluster_port_pkg;
     bit            last_last;
     logic [1:0]    last_status;
 
+    // last line taken, for tests that check one read exactly
+    logic [511:0]  line_data;
+    logic [1:0]    line_error;
+    int            lines_taken;
+
     // ========================================================================
     // Figures
     // ========================================================================
@@ -88,6 +93,9 @@ package leie_cluster_port_pkg;
       window_from           = NEVER;
       window_to             = NEVER;
       window_bytes          = 0;
+      line_data             = '0;
+      line_error            = '0;
+      lines_taken           = 0;
       worst_probe           = 0;
       probes                = 0;
       probe_phase[0]        = 1'b0;
@@ -216,8 +224,10 @@ package leie_cluster_port_pkg;
           model.fail($sformatf("port %0d: read beat with status %0d", index, status));
         end
         count_bytes();
-        model.port_read_done(index, pending[t], issued[t], first_valid[t], {data, first_beat},
-                             {status == STATUS_ERROR, first_status == STATUS_ERROR});
+        line_data  = {data, first_beat};
+        line_error = {status == STATUS_ERROR, first_status == STATUS_ERROR};
+        lines_taken++;
+        model.port_read_done(index, pending[t], issued[t], first_valid[t], line_data, line_error);
         release_tag(t);
         in_line = 1'b0;
         return;

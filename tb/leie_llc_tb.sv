@@ -1056,6 +1056,27 @@ module leie_llc_tb;
     end
     mesh.traffic_on = 1'b0;
     settle("configuration in traffic");
+
+    // flush while one slice still waits for slow acknowledgements
+    configure(2'd0, 4'd0, 1'b1, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        x = home_line(120 + i, 50 + i, s);
+        write_wait(i, x, random_word());
+        void'(model.cluster_request(other(20 + i), x, 1'b0, '0, '0));
+      end
+      settle("shared dirty lines");
+      model.ack_delay_min    = 150;
+      model.ack_delay_max    = 300;
+      model.memory_delay_min = 150;
+      model.memory_delay_max = 300;
+      configure(2'd0, 4'd0, 1'b1, 1'b1);
+      model.ack_delay_min    = 2;
+      model.ack_delay_max    = 20;
+      model.memory_delay_min = 4;
+      model.memory_delay_max = 24;
+      settle("flush of one slice");
+    end
     configure(2'd0, 4'd0, 1'b1, 1'b0);
     sweep();
     $display("worst Config to ConfigAck: %0d cycles", model.config_worst);
@@ -1201,6 +1222,33 @@ module leie_llc_tb;
     mesh.hold_channel[1] = 1'b0;
     settle("channel 1 held");
 
+    // Channel 1 held. Two requests fill the router, the walk of a change
+    // leaves two writebacks in mesh_tx for each slice, then mesh requests
+    // miss in every slice in turn.
+    configure(2'd0, 4'd0, 1'b1, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        write(i, home_line(190 + i, 44, s), random_word());
+      end
+    end
+    settle("two dirty lines in each slice");
+    mesh.hold_channel[1] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      void'(model.cluster_request(other(6 + i), home_line(195, 45, 2 * i), 1'b0, '0, '0));
+    end
+    tick(100);
+    model.send_config({2'b01, 4'b1111, 2'd0}, 5'(other(8)));
+    tick(400);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(model.cluster_request(other(9 + i), home_line(200 + i, 46 + i, s), 1'b0, '0, '0));
+      end
+      tick(100);
+    end
+    mesh.hold_channel[1] = 1'b0;
+    settle("writebacks behind channel 1");
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+
     // writebacks with channel 0 held
     for (int i = 0; i < 4; i++) begin
       write(i, home_line(170 + i, 39, 1), random_word());
@@ -1224,6 +1272,231 @@ module leie_llc_tb;
     mesh.hold_channel[0] = 1'b0;
     model.release_homes();
     settle("writebacks behind held requests");
+
+    // mesh requests taken in turn with a stream of local hits
+    for (int s = 0; s < 4; s++) begin
+      read_wait(s, home_line(210, 60, s));
+      read_wait(s, home_line(211, 61, s));
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 300; i++) begin
+        read(p, home_line(210, 60, p));
+      end
+    end
+    tick(50);
+    for (int s = 0; s < 4; s++) begin
+      void'(model.cluster_request(other(30 + s), home_line(211, 61, s), 1'b0, '0, '0));
+    end
+    start = model.now;
+    while (model.agent_message.size() > 0) begin
+      if (model.now - start > 200) begin
+        model.fail("mesh GetS not taken in turn with a stream of local hits");
+        break;
+      end
+      tick();
+    end
+    settle("mesh requests in turn");
+  endtask
+
+  // ==========================================================================
+  // SEC-DED: bit errors injected into data and check-bit reads
+  // ==========================================================================
+  // An upset matches the address bits in compare. The bench does not know
+  // the way of a line, so a test matches the set or, while only its own
+  // lookups run, every address.
+  task automatic arm_upset(logic [39:0] addr, logic [7:0] compare, logic [127:0] data_mask, logic [63:0] check_mask);
+    leie_sram_fault_pkg::upset_address    = {addr[13:8], 2'b00} & compare;
+    leie_sram_fault_pkg::upset_compare    = compare;
+    leie_sram_fault_pkg::upset_data_mask  = data_mask;
+    leie_sram_fault_pkg::upset_check_mask = check_mask;
+    leie_sram_fault_pkg::upset_armed      = 1'b1;
+  endtask
+
+  task automatic disarm_upset();
+    leie_sram_fault_pkg::upset_armed = 1'b0;
+  endtask
+
+  function automatic logic [63:0] one_bit();
+    return 64'h1 << $urandom_range(63);
+  endfunction
+
+  function automatic logic [63:0] two_bits(int width);
+    int first;
+    int second;
+    first  = int'($urandom_range(width - 1));
+    second = (first + 1 + int'($urandom_range(width - 2))) % width;
+    return (64'h1 << first) | (64'h1 << second);
+  endfunction
+
+  // one check bit in every byte
+  function automatic logic [63:0] check_bit_each();
+    logic [63:0] mask;
+    for (int w = 0; w < 8; w++) begin
+      mask[8 * w +: 8] = 8'h1 << $urandom_range(7);
+    end
+    return mask;
+  endfunction
+
+  // A word with one inverted bit reads corrected. A word with two reads as
+  // stored, and its half carries the uncorrectable status.
+  task automatic upset_read(int p, logic [39:0] addr, logic [127:0] data_mask, logic [63:0] check_mask);
+    logic [511:0] expected;
+    logic [1:0]   error;
+    logic [63:0]  flip;
+    longint       key;
+    int           bits;
+    int           taken;
+    error = '0;
+    for (int w = 0; w < 8; w++) begin
+      key  = (line_key(addr) << 3) + w;
+      flip = data_mask[64 * (w % 2) +: 64];
+      bits = $countones(flip) + $countones(check_mask[8 * w +: 8]);
+      expected[64 * w +: 64] = model.latest(key).value ^ ((bits == 2) ? flip : 64'h0);
+      if (bits == 2) begin
+        error[w / 4]     = 1'b1;
+        model.upset[key] = 1'b1;
+      end
+    end
+    taken = port[p].lines_taken;
+    arm_upset(addr, 8'hfc, data_mask, check_mask);
+    read_wait(p, addr);
+    disarm_upset();
+    model.upset.delete();
+    if (port[p].lines_taken != taken + 1) begin
+      model.fail($sformatf("upset read of %h: %0d lines returned", addr, port[p].lines_taken - taken));
+    end else if ((port[p].line_data != expected) || (port[p].line_error != error)) begin
+      for (int w = 0; w < 8; w++) begin
+        if (port[p].line_data[64 * w +: 64] != expected[64 * w +: 64]) begin
+          model.fail($sformatf("upset read of %h (data mask %h, check mask %h): word %0d is %h, expected %h", addr,
+                               data_mask, check_mask, w, port[p].line_data[64 * w +: 64], expected[64 * w +: 64]));
+        end
+      end
+      if (port[p].line_error != error) begin
+        model.fail($sformatf("upset read of %h (data mask %h, check mask %h): uncorrectable halves %b, expected %b",
+                             addr, data_mask, check_mask, port[p].line_error, error));
+      end
+    end
+  endtask
+
+  // every resident line of the sets, one inverted bit in every word
+  task automatic upset_scan(logic [39:0] lines [$], bit check_bits);
+    arm_upset('0, 8'h00, check_bits ? 128'h0 : {one_bit(), one_bit()}, check_bits ? check_bit_each() : 64'h0);
+    foreach (lines[i]) begin
+      read(i % 4, lines[i]);
+    end
+    wait_ports("upset scan");
+    disarm_upset();
+  endtask
+
+  task automatic test_secded();
+    logic [39:0] line;
+    logic [39:0] lines [$];
+    logic [39:0] set_lines [$];
+    logic [63:0] value;
+    logic [7:0]  be;
+    longint      key;
+    int          word;
+    int          a;
+    int          b;
+    start_block();
+
+    // two lines in every set of every slice
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int s = 0; s < 4; s++) begin
+          read(s, home_line(400 + round, set, s));
+        end
+      end
+      settle("every set");
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 63; set >= 0; set--) begin
+        for (int s = 0; s < 4; s++) begin
+          read((s + 1 + round) % 4, home_line(400 + round, set, s));
+        end
+      end
+    end
+    settle("every set again");
+
+    // single errors in every line, data bits then check bits
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int set = 0; set < 64; set++) begin
+        set_lines.delete();
+        for (int round = 0; round < 2; round++) begin
+          for (int s = 0; s < 4; s++) begin
+            set_lines.push_back(home_line(400 + round, set, s));
+          end
+        end
+        upset_scan(set_lines, pass == 1);
+      end
+    end
+
+    // single, double and mixed errors, checked word by word
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        line = home_line(400 + (i % 2), 3 + 17 * i, s);
+        upset_read((s + i) % 4, line, {one_bit(), one_bit()}, 64'h0);
+        upset_read((s + i) % 4, line, {one_bit(), one_bit()}, 64'h0);
+        upset_read((s + i) % 4, line, 128'h0, check_bit_each());
+        for (int w = 0; w < 8; w++) begin
+          upset_read((s + i + w) % 4, line, 128'h0, two_bits(8) << (8 * w));
+        end
+        upset_read((s + i) % 4, line, (i % 2 == 0) ? {64'h0, two_bits(64)} : {two_bits(64), 64'h0}, 64'h0);
+        word = int'($urandom_range(7));
+        upset_read((s + i) % 4, line, {one_bit(), one_bit()}, 64'h1 << (8 * word + int'($urandom_range(7))));
+      end
+    end
+
+    // back-to-back writes: the second takes the first's line from the bypass
+    for (int k = 0; k < 4; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          lines.delete();
+          value = random_word();
+          a     = 2 * k + half;
+          b     = 2 * k + 1 - half;
+          for (int s = 0; s < 4; s++) begin
+            line = home_line(401, 9 + 8 * s, s);
+            lines.push_back(line);
+            write(s, {line[39:6], 3'(a), 3'b0}, (polarity == 0) ? value : ~value);
+            write(s, {line[39:6], 3'(b), 3'b0}, random_word(), 8'h01);
+            write(s, {line[39:6], 3'(b), 3'b0}, random_word(), 8'h80);
+          end
+          wait_ports("bypass writes");
+          upset_scan(lines, 1'b0);
+        end
+      end
+    end
+
+    // a write corrects the word it merges into
+    for (int s = 0; s < 4; s++) begin
+      line = home_line(400, 11 + 8 * s, s);
+      for (int w = 0; w < 8; w++) begin
+        be = 8'($urandom_range(254, 1));
+        if (w % 3 == 0) begin
+          arm_upset(line, 8'hfc, 128'h0, 64'h1 << (8 * w + int'($urandom_range(7))));
+        end else begin
+          arm_upset(line, 8'hfc, (w % 2 == 0) ? {64'h0, one_bit()} : {one_bit(), 64'h0}, 64'h0);
+        end
+        write_wait(s, {line[39:6], 3'(w), 3'b0}, random_word(), be);
+        disarm_upset();
+        read_wait((s + 1) % 4, line);
+      end
+    end
+
+    // a partial write meets a double error: discarded, the word is poisoned
+    for (int s = 0; s < 4; s++) begin
+      line = home_line(401, 13 + 8 * s, s);
+      word = int'($urandom_range(7));
+      key  = (line_key(line) << 3) + word;
+      model.poison_word(key);
+      arm_upset(line, 8'hfc, 128'h0, two_bits(8) << (8 * word));
+      write_wait(s, {line[39:6], 3'(word), 3'b0}, random_word(), 8'h3c);
+      disarm_upset();
+      read_wait((s + 2) % 4, line);
+      write_wait(s, {line[39:6], 3'(word), 3'b0}, random_word(), 8'hff);
+      read_wait((s + 3) % 4, line);
+    end
   endtask
 
   // ==========================================================================
@@ -1241,6 +1514,7 @@ module leie_llc_tb;
       "config":      return 5'd12;
       "poison":      return 5'd31;
       "deadlock":    return 5'd14;
+      "secded":      return 5'd27;
       default:       return 5'd5;
     endcase
   endfunction
@@ -1293,6 +1567,7 @@ module leie_llc_tb;
       "config":      test_config();
       "poison":      test_poison();
       "deadlock":    test_deadlock();
+      "secded":      test_secded();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -99,6 +99,7 @@ package leie_ref_model_pkg;
     // expectations set by the tests
     bit           resident [longint];
     bit           miss_expected [longint];
+    bit           upset [longint];                    // word reads uncorrectable, SRAM error injected
 
     // ========================================================================
     // Messages to the block, with the cycle they may leave
@@ -290,6 +291,19 @@ package leie_ref_model_pkg;
       end
     endfunction
 
+    // A partial write that meets an injected double error is discarded, and
+    // the block stores the word poisoned from then on.
+    function void poison_word(longint key);
+      version_t v;
+      touch(key);
+      v.value     = 64'h0;
+      v.poison    = 1'b1;
+      v.created   = now;
+      v.committed = now;
+      v.writer    = AGENT_SYSTEM;
+      history[key].push_back(v);
+    endfunction
+
     function void inject_poison(logic [39:0] addr, int half);
       longint key;
       for (int w = 0; w < 4; w++) begin
@@ -350,6 +364,9 @@ package leie_ref_model_pkg;
               seen[w] = i;
             end
           end
+        end
+        if (upset.exists(key)) begin
+          can_poison[w] = 1'b1;
         end
       end
       line_poison = 1'b0;
@@ -1227,6 +1244,7 @@ package leie_ref_model_pkg;
       forward_be.delete();
       resident.delete();
       miss_expected.delete();
+      upset.delete();
       outbox.delete();
       config_open = 1'b0;
       rotation    = 2'd0;
