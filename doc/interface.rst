@@ -267,7 +267,7 @@ The block relies on the following properties of the mesh, the memory and the sen
 2. Every message on channel 2 is sunk without waiting on other traffic, and every message on channel 1 is answered only by messages on channel 2.
 3. GetS and WriteReq reach this cluster only for its home lines, and Inv only for lines homed in another cluster.
 4. Config reaches this cluster with its own number as destination and may come from any node. ConfigAck goes back to the source of the Config.
-5. Config reaches this cluster no earlier than cycle 140 after reset (Leie-LLC Specification, section 7).
+5. A Config may arrive at any time after reset. One that arrives during the reset walk is taken when the walk has ended (Leie-LLC Specification, section 7).
 
 A received MemRead, MemWrite or ConfigAck, and a flit of types 12 to 15, is dropped, and its credit is still returned.
 
@@ -293,7 +293,7 @@ The block has no register file. Its configuration registers are written by Confi
 |                 |       |       |             | ConfigAck                                    |
 +-----------------+-------+-------+-------------+----------------------------------------------+
 
-A packet is handled as given in the Leie-LLC Specification, section 7. At the ports, ``clP_req_ready`` goes low at every port six cycles after the Config flit, the requests accepted before it went low complete under the old configuration, and ``clP_req_ready`` returns two cycles after the ConfigAck flit. Mesh requests and Invs are served throughout. A packet with all four way_disable bits set empties the ways it newly disables, way 0 included, and way 0 then still receives new lines, so that home lines always have a place. A packet that changes nothing is acknowledged without a walk. A packet must not arrive before cycle 140 after reset (section 3.5).
+A packet is handled as given in the Leie-LLC Specification, section 7. At the ports, ``clP_req_ready`` goes low at every port six cycles after the Config flit, the requests accepted before it went low complete under the old configuration, and ``clP_req_ready`` returns two cycles after the ConfigAck flit. Mesh requests and Invs are served throughout. A packet with all four way_disable bits set empties the ways it newly disables, way 0 included, and way 0 then still receives new lines, so that home lines always have a place. A packet that changes nothing is acknowledged without a walk. A packet that arrives during the reset walk is taken when the walk has ended.
 
 5. Reset at the Ports
 =====================

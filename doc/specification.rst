@@ -628,7 +628,7 @@ The testbench checks every ConfigAck against a bound of 6,000 cycles after its C
 
 The mesh is served during the drain because two clusters configured at the same time would otherwise each hold the other's GetS. The drain waits for every accepted cluster request, because a request accepted before a change of rotational ID was sent to the slice of the old ID, and after the change another address would hit its line.
 
-A Config must not reach the block before cycle 140 after reset, counted as in section 9. The decoder does not wait for the reset walk, and a slice ignores ``walk_start`` while its reset walk runs, so an earlier packet that needs a walk is never acknowledged.
+A Config that arrives during the reset walk waits in the decoder's queue until every slice has raised ``init_done``, because a slice ignores ``walk_start`` while its reset walk runs.
 
 Before a reset of this block alone, the chip stops all requests to the cluster, from its cores and from other clusters, sends a Config with flush set, and waits for ConfigAck. Without these steps dirty home lines and the sharer vectors are lost, and other clusters keep replicas that no home will invalidate.
 
@@ -670,7 +670,7 @@ The reset ``rst_n`` is synchronous and active low. Two flops near its pin reset 
 
 The outputs ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` come from flops that ``rst_n`` clears, and each is also gated by ``rst_n`` itself. They are therefore low in every cycle in which ``rst_n`` is low, the first one included, and the block accepts no transfer on any port at an edge that samples ``rst_n`` low. Flits on ``mesh_in`` are ignored while ``rst_n`` is low. Requests and messages in flight are lost. ``clP_rsp_tag``, ``clP_rsp_last`` and ``clP_rsp_status`` are reset to 0.
 
-Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set every two cycles, and raises ``init_done`` 133 cycles after its ``rst_n`` rises. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until every slice has ended its walk and rises in cycle 139, a few cycles later when mesh requests waited for the walk. Mesh requests and Invs that arrive during the walk wait in the input buffers and slice queues and are served after it. A Config must not arrive before cycle 140 (section 7).
+Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set every two cycles, and raises ``init_done`` 133 cycles after its ``rst_n`` rises. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until every slice has ended its walk and rises in cycle 139, a few cycles later when mesh requests waited for the walk. Mesh requests and Invs that arrive during the walk wait in the input buffers and slice queues and are served after it. A Config that arrives during the walk is taken when the walk has ended (section 7).
 
 Neither end of the mesh link sends a credit pulse before cycle 8, which is later than the internal reset delay of either end. ``mesh_tx`` starts with zero credits and counts the router's pulses. ``mesh_rx`` returns four pulses on each channel, in cycles 8 to 11. The router's end of the link is reset with ``rst_n``, so a reset of the block also restarts the router's credit state. The procedure before a reset of this block alone is given in section 7.
 

@@ -901,6 +901,13 @@ module leie_llc_tb;
     settle("reset in init");
     credit_count(300);
 
+    // Config during the reset walk
+    reset_block(RESET_MINIMUM);
+    tick(random_range(12, 100));
+    model.send_config({2'b01, 4'd0, 2'd1}, 5'(other(9)));
+    settle("config in the reset walk");
+    configure(2'd0, 4'd0, 1'b1, 1'b0);
+
     // reset during a flush
     mesh.traffic_on = 1'b1;
     port_traffic(400, 70);
