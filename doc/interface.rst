@@ -2,7 +2,7 @@
 Leie-LLC Interface Specification
 ================================
 
-Leie-LLC connects to the four cluster ports of its eight-core cluster and to one mesh router. Every port is synchronous to ``clk``. Every output is driven by a flop, and ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` are also gated by ``rst_n`` (section 5). The internal design is described in the Leie-LLC Specification.
+Leie-LLC connects to the four cluster ports of its eight-core cluster and to one mesh router. Every port is synchronous to ``clk``. Every output is driven by a flop. The internal design is described in the Leie-LLC Specification.
 
 1. Ports of leie_llc
 ====================
@@ -94,7 +94,7 @@ The mesh link has one flit channel in each direction, with the ports given in th
 2.1 Handshake
 -------------
 
-The request and response channels use valid and ready. A transfer takes place at a rising edge of ``clk`` at which valid, ready and ``rst_n`` are high. The sender holds valid high and the payload unchanged until the transfer, and the receiver may change ready in any cycle. ``clP_req_ready`` comes from a flop gated by ``rst_n`` and does not depend on ``clP_req_valid``. A port accepts at most one request per cycle.
+The request and response channels use valid and ready. A transfer takes place at a rising edge of ``clk`` at which valid and ready are high and ``rst_n`` is high. The sender holds valid high and the payload unchanged until the transfer, and the receiver may change ready in any cycle. ``clP_req_ready`` comes from a flop and does not depend on ``clP_req_valid``. A port accepts at most one request per cycle.
 
 ``clP_req_ready`` is low when the port's request queue of two entries could not take a request in the next cycle, while ``rst_n`` is low and during the reset walk (section 5), and from the stop to the acknowledgement of a configuration packet (section 4).
 
@@ -298,10 +298,10 @@ A packet is handled as given in the Leie-LLC Specification, section 7. At the po
 5. Reset at the Ports
 =====================
 
-The minimum length of ``rst_n``, the number of cycles until the ports are ready after reset and the first cycle of the credit pulses are given in the Leie-LLC Specification, section 9. ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` are gated by ``rst_n``, so they are low in every cycle in which ``rst_n`` is low, the first one included. The state of the ports is given in the following table.
+The minimum length of ``rst_n``, the number of cycles until the ports are ready after reset and the first cycle of the credit pulses are given in the Leie-LLC Specification, section 9. ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` are cleared by the first edge that samples ``rst_n`` low, so they are low from the second cycle of reset and may still be high in its first cycle. The state of the ports is given in the following table.
 
 +--------------------+--------------------+--------------------------------------------+
-| Port               | While rst_n is low | After rst_n rises                          |
+| Port               | In reset, cycle 2+ | After rst_n rises                          |
 +====================+====================+============================================+
 | ``clP_req_ready``  | low                | low until the reset walk ends, high from   |
 |                    |                    | cycle 139 or a few cycles later when mesh  |
@@ -319,7 +319,7 @@ The minimum length of ``rst_n``, the number of cycles until the ports are ready 
 |                    |                    | the block                                  |
 +--------------------+--------------------+--------------------------------------------+
 
-No transfer is accepted at an edge that samples ``rst_n`` low, even when ``clP_req_ready`` was high in that cycle. A request held valid through reset is accepted once ``clP_req_ready`` rises. Requests accepted before reset receive no response.
+No transfer takes place at an edge that samples ``rst_n`` low. A request or flit offered at that edge is discarded even when ``clP_req_ready`` or a credit allowed it, so the chip holds the ports idle in the first cycle of reset, or counts what it offered then as lost. A request held valid through reset is accepted once ``clP_req_ready`` rises. Requests accepted before reset receive no response.
 
 6. Requests That Meet
 =====================

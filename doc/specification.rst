@@ -668,7 +668,7 @@ The flow's own constraints leave ``scan_en`` free, so that hold is repaired on t
 
 The reset ``rst_n`` is synchronous and active low. Two flops near its pin reset the top's logic, a third flop for each slice drives that slice's ``rst_n``, and each slice registers it once more. The top's logic therefore enters and leaves reset two cycles after the pin, and a slice's logic four cycles after it. The minimum length of ``rst_n`` is 8 cycles, counted as clock edges that sample ``rst_n`` low. That covers these register stages and the reset delay of the router's end of the mesh link.
 
-The outputs ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` come from flops that ``rst_n`` clears, and each is also gated by ``rst_n`` itself. They are therefore low in every cycle in which ``rst_n`` is low, the first one included, and the block accepts no transfer on any port at an edge that samples ``rst_n`` low. Flits on ``mesh_in`` are ignored while ``rst_n`` is low. Requests and messages in flight are lost. ``clP_rsp_tag``, ``clP_rsp_last`` and ``clP_rsp_status`` are reset to 0.
+The outputs ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` come from flops that the first edge sampling ``rst_n`` low clears, so they are low from the second cycle of reset. A transfer at that first edge is discarded, because the same edge resets the logic behind the port, and the chip must not count on it. Gating these outputs with the pin itself was tried and rejected, because the path from ``rst_n`` through a gate to the output pins cannot meet the port budgets of 400 ps in and 400 ps out (run ``place-1``). Flits on ``mesh_in`` are ignored while ``rst_n`` is low. Requests and messages in flight are lost. ``clP_rsp_tag``, ``clP_rsp_last`` and ``clP_rsp_status`` are reset to 0.
 
 Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set every two cycles, and raises ``init_done`` 133 cycles after its ``rst_n`` rises. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until every slice has ended its walk and rises in cycle 139, a few cycles later when mesh requests waited for the walk. Mesh requests and Invs that arrive during the walk wait in the input buffers and slice queues and are served after it. A Config that arrives during the walk is taken when the walk has ended (section 7).
 

@@ -42,7 +42,6 @@ export ADDER_MAP_FILE     =
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export MACRO_PLACE_HALO  = 2 2
 # Rows stop 2.16 um beside a macro, which keeps cells off the fakeram pins
 # on its west or east side, and 1.08 um above and below it.
 export MACRO_ROWS_HALO_X = 2.16

@@ -85,19 +85,13 @@ module leie_cluster_port (
   assign queue_single = !queue_empty & !queue_full;
   assign fills_up     = (queue_full & !head_pop) | (queue_single & push & !head_pop);
 
-  logic ready_held;
-
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
-      ready_held <= 1'b0;
+      req_ready <= 1'b0;
     end else begin
-      ready_held <= accept_enable & !fills_up;
+      req_ready <= accept_enable & !fills_up;
     end
   end
-
-  // The pin's reset also masks ready in the first cycle of reset, before the
-  // register has seen it, so no transfer is taken at an edge that resets.
-  assign req_ready = ready_held & pin_rst_n;
 
   // ==========================================================================
   // Response register
@@ -108,17 +102,13 @@ module leie_cluster_port (
   assign offer_open    = !rsp_valid | rsp_ready;
   assign response_load = offer_valid & offer_open;
 
-  logic valid_held;
-
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
-      valid_held <= 1'b0;
+      rsp_valid <= 1'b0;
     end else begin
-      valid_held <= response_load | (rsp_valid & !rsp_ready);
+      rsp_valid <= response_load | (rsp_valid & !rsp_ready);
     end
   end
-
-  assign rsp_valid = valid_held & pin_rst_n;
 
   leie_clock_gate u_response_gate (
     .clk         (clk),

@@ -423,18 +423,13 @@ module leie_mesh_rx
       end
     end
 
-    logic credit_held;
-
     always_ff @(posedge clk) begin
       if (!pin_rst_n) begin
-        credit_held <= 1'b0;
+        mesh_in_credit[v] <= 1'b0;
       end else begin
-        credit_held <= returning;
+        mesh_in_credit[v] <= returning;
       end
     end
-
-    // masked by the pin in the first cycle of reset
-    assign mesh_in_credit[v] = credit_held & pin_rst_n;
   end
 
 endmodule

@@ -476,18 +476,13 @@ module leie_mesh_tx
   assign flit_header = {7'b0, flit_poison, flit_beat, flit_fields[16:11], flit_fields[10:9],
                         cluster_id, flit_fields[8:4], flit_fields[3:0]};
 
-  logic valid_held;
-
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
-      valid_held <= 1'b0;
+      mesh_out_valid <= 1'b0;
     end else begin
-      valid_held <= flit_load;
+      mesh_out_valid <= flit_load;
     end
   end
-
-  // masked by the pin in the first cycle of reset
-  assign mesh_out_valid = valid_held & pin_rst_n;
 
   leie_clock_gate u_flit_gate (
     .clk         (clk),

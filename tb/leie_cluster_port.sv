@@ -131,7 +131,9 @@ package leie_cluster_port_pkg;
       int     t;
       now         = model.now;
       reset       = model.in_reset(now);
-      reset_acted = (model.reset_from > 0) || (now >= 4);
+      // The first edge that samples rst_n low resets the port registers, so
+      // they may still be active in the first cycle of reset.
+      reset_acted = (model.reset_from > 0) ? (now > model.reset_from) : (now >= 4);
 
       // reset and init
       if (reset) begin

@@ -124,7 +124,9 @@ package leie_mesh_model_pkg;
       bit     reset_acted;
       now         = model.now;
       age         = model.age(now);
-      reset_acted = (model.reset_from > 0) || (now >= 4);
+      // The first edge that samples rst_n low resets the port registers, so
+      // they may still be active in the first cycle of reset.
+      reset_acted = (model.reset_from > 0) ? (now > model.reset_from) : (now >= 4);
       if (model.in_reset(now)) begin
         if (reset_acted && out_valid) begin
           model.fail("mesh_out_valid high in reset");
