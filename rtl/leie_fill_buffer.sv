@@ -132,7 +132,10 @@ module leie_fill_buffer (
   // the mesh needs half 0 now or half 1 in the next cycle. The mesh
   // transmitter is next, because it has already taken its link credits. It
   // reads at most every other cycle, so outgoing line beats and fill reads
-  // share the rest in round-robin order.
+  // share the rest in round-robin order. A fill read learns of a mesh write
+  // from the read block of the previous cycle, which also covers a write
+  // into half 0 now, when the port is taken anyway.
+  logic       arrival_1_due;
   logic       arrival_0;
   logic [3:0] write_0_request;
   logic [3:0] write_0_winner;
@@ -141,13 +144,21 @@ module leie_fill_buffer (
   logic       class_0_used;
   logic       write_0_grant;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_1_due <= 1'b0;
+    end else begin
+      arrival_1_due <= line_read_block;
+    end
+  end
+
   assign arrival_0 = arrival_write & !arrival_half;
 
   for (genvar s = 0; s < 4; s++) begin : g_write_0
     assign write_0_request[s] = line_write_valid[s] & !line_write_half[s];
   end
 
-  assign class_0_request = {(fill_pending != '0) & !fill_beat_0_due & !line_read_block,
+  assign class_0_request = {(fill_pending != '0) & !fill_beat_0_due & !arrival_1_due,
                             write_0_request != '0};
   assign class_0_used    = !arrival_0 & !send_read & (class_0_request != '0);
 

@@ -280,10 +280,12 @@ module leie_mesh_rx
   // Response channel
   // ==========================================================================
   // Response flits are never held: each spends one cycle in the stage
-  // register after the input register and is consumed there. A line half is
-  // written into the fill buffer in that cycle, and the fill buffer learns of
-  // it one cycle ahead from the input register, so that no line read it has
-  // started can need the same macro.
+  // register after the input register and is consumed there. A line half
+  // goes on through two arrival registers and is written into the fill
+  // buffer two cycles later. The read block is a register formed from the
+  // input and stage registers, so that it warns two cycles ahead of a write
+  // into the half-1 macro and one cycle ahead of a write into the half-0
+  // macro.
   logic         response_valid;
   logic [3:0]   response_type;
   logic [5:0]   response_id;
@@ -298,6 +300,12 @@ module leie_mesh_rx
   logic [1:0]   mresp_kind_next;
   logic [1:0]   mresp_poison_next;
   logic         response_clk;
+  logic         hold_write;
+  logic         hold_half;
+  logic [5:0]   hold_slot;
+  logic [255:0] hold_data;
+  logic         hold_clk;
+  logic         arrival_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,11 +334,43 @@ module leie_mesh_rx
   assign flit_is_line     = to_response & ((flit_type == MSG_DATA) | (flit_type == MSG_MEM_DATA));
 
   // line halves into the fill buffer
-  assign arrival_write   = response_is_line;
-  assign arrival_half    = response_beat;
-  assign arrival_slot    = response_id;
-  assign arrival_data    = response_data;
-  assign line_read_block = (response_is_line & !response_beat) | (flit_is_line & flit_beat);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_write      <= 1'b0;
+      arrival_write   <= 1'b0;
+      line_read_block <= 1'b0;
+    end else begin
+      hold_write      <= response_is_line;
+      arrival_write   <= hold_write;
+      line_read_block <= (response_is_line & !response_beat) | (flit_is_line & flit_beat);
+    end
+  end
+
+  leie_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (response_is_line),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_half <= response_beat;
+    hold_slot <= response_id;
+    hold_data <= response_data;
+  end
+
+  leie_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (hold_write),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_half <= hold_half;
+    arrival_slot <= hold_slot;
+    arrival_data <= hold_data;
+  end
 
   // The two flits of a line arrive in order on this channel, so the poison
   // of the first half is kept until the second is written.

@@ -252,10 +252,14 @@ module leie_mesh_tx
   // One message is chosen per cycle and takes all of its link credits then.
   // A single-flit message goes into the flit register at once. A line message
   // (Data or MemWrite) first waits in the line stage register, so that its
-  // fill buffer read starts from registers.
+  // fill buffer read starts from registers. A start is decided one cycle
+  // before its read, so that the read request to the fill buffer is a
+  // register as well.
+  logic                     read_due;
   logic [1:0]               data_due;
   logic                     slot_now_taken;
   logic                     slot_next_taken;
+  logic                     slot_after_taken;
   logic                     line_staged;
   logic [HEADER_FIELDS-1:0] staged_fields;
   logic [1:0]               staged_poison;
@@ -271,17 +275,20 @@ module leie_mesh_tx
   logic                     stage_load;
   logic                     single_start;
 
-  // data_due[0] marks the half-0 flit of the current cycle, data_due[1] the
-  // half-1 flit
-  assign slot_now_taken  = (data_due != '0);
-  assign slot_next_taken = data_due[0];
+  // read_due marks the read cycle, which carries the address flit of a
+  // MemWrite. data_due[0] marks the half-0 flit of the current cycle,
+  // data_due[1] the half-1 flit.
+  assign address_flit     = read_due & staged_is_write;
+  assign slot_now_taken   = (data_due != '0) | address_flit;
+  assign slot_next_taken  = read_due | data_due[0];
+  assign slot_after_taken = read_due;
 
-  // A Data start takes the next two flit slots, a MemWrite start the current
-  // one as well, so single-flit messages wait while a MemWrite is staged. No
-  // start meets a line half that the mesh writes into the half-0 macro now or
-  // into the half-1 macro next.
-  assign line_start   = line_staged & !line_read_block & (staged_is_write ? !slot_now_taken : !slot_next_taken);
-  assign address_flit = line_start & staged_is_write;
+  // A Data start takes the flit slots two and three cycles ahead, a MemWrite
+  // start the next one as well, so single-flit messages wait while a
+  // MemWrite is staged. No start meets a line half that the mesh writes into
+  // the half-0 macro in the next cycle or into the half-1 macro in the one
+  // after.
+  assign line_start = line_staged & !line_read_block & (staged_is_write ? !slot_next_taken : !slot_after_taken);
 
   for (genvar c = 0; c < SOURCES; c++) begin : g_eligible
     logic [3:0] source_type;
@@ -396,10 +403,12 @@ module leie_mesh_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_staged <= 1'b0;
+      read_due    <= 1'b0;
       data_due    <= '0;
     end else begin
       line_staged <= stage_load | (line_staged & !line_start);
-      data_due    <= {data_due[0], line_start};
+      read_due    <= line_start;
+      data_due    <= {data_due[0], read_due};
     end
   end
 
@@ -418,13 +427,15 @@ module leie_mesh_tx
     staged_is_write <= (start_fields[3:0] == MSG_MEM_WRITE);
   end
 
-  assign send_read      = line_start;
+  // The stage register is reloaded at the earliest at the end of the read
+  // cycle, so it still holds the started message then.
+  assign send_read      = read_due;
   assign send_read_slot = staged_slot;
 
   // the half flits need the header after the stage register is reloaded
   leie_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_start),
+    .enable      (read_due),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -447,7 +458,7 @@ module leie_mesh_tx
   logic [31:0]              flit_header;
   logic                     flit_clk;
 
-  assign flit_load = slot_now_taken | address_flit | single_start;
+  assign flit_load = slot_now_taken | single_start;
 
   always_comb begin
     if (data_due[0]) begin

@@ -2,10 +2,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. The table
-below gives the figures that each run reached. Figures that rest on the
-fakeram abstracts are estimates, because those views are typical-only and
-the macros have no drawn layout.
+Each run that decided something has a record beside this file. The
+following table gives the figures of every run. Figures from placement rest
+on the fakeram abstracts, which are typical-only, and are estimates.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -20,3 +19,49 @@ the macros have no drawn layout.
      - Overflow
      - DRC
      - Area (um2)
+   * - ``place-1``
+     - ``212cbca``
+     - ``leie_slice``
+     - global and detailed placement
+     - +10.8
+     - 0
+     - -4.0
+     - not routed
+     - not run
+     - 22,217 (core)
+   * - ``place-1``
+     - ``212cbca``
+     - ``leie_llc``
+     - global and detailed placement
+     - -449.6
+     - -26,895
+     - +1.3
+     - not routed
+     - not run
+     - 113,033 (core)
+
+The function runs are given in the following table.
+
+.. list-table:: Function runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Check
+     - Result
+   * - ``bench-1``
+     - ``09dcca8``
+     - bench, top
+     - 9 of 10 runs, 102.4 bytes per cycle
+   * - ``bench-2``
+     - ``fe1c97e``
+     - bench, top
+     - 10 of 10 runs, 128 bytes per cycle, hit latency 9
+   * - ``mutants-1``
+     - ``a8dde43``
+     - mutants, top
+     - 19 of 30 caught
+   * - ``mutants-2``
+     - ``c479984``
+     - mutants, top
+     - 27 of 30 and 18 of 20 caught
