@@ -50,7 +50,6 @@
   "bench": {
     "top": "leie_llc_tb",
     "files": [
-      "tb/leie_sram_fault_pkg.sv",
       "tb/leie_tb_pkg.sv",
       "tb/leie_ref_model.sv",
       "tb/leie_cluster_port.sv",

@@ -856,4 +856,19 @@ Every configuration uses the clocks ``core_clk`` in mode ``func`` and ``scan_clk
 14. Findings of the Protocol Models
 ===================================
 
-The results of the message model and the slice pipeline model, the decisions they required and what each model leaves out are recorded in the documentation of the protocol models.
+The message model and the slice pipeline model (``make model``) check ownership, data values, order and deadlock at the smallest sizes at which requests collide. Their sizes, the decisions they required and what they leave out are recorded in the Leie-LLC Protocol and Pipeline Models document. Both models found a deadlock in a reservation rule of the first plan, and the slice is built to the corrected rules given in the following table.
+
+.. list-table:: Rules corrected by the models
+   :header-rows: 1
+
+   * - Rule of the first plan
+     - Counterexample
+     - Rule as built
+   * - A fill reserves a free miss entry before it issues.
+     - One home line misses and sends MemRead, two GetS for it take the remaining entries, MemData arrives and the fill finds no free entry, so the slice stops.
+     - A fill reserves no miss entry. A victim that must be written back or invalidated uses one of the outgoing slots 12 to 15 (section 6).
+   * - An Inv reserves a free miss entry before it issues.
+     - Two homes each upgrade a line that the other holds, each then fills its miss buffer with reads held behind its own upgrade, and neither Inv can issue, so neither upgrade closes.
+     - An Inv reserves only response space for its InvAck (section 5.5).
+
+The models also showed that the other rules hold, each by a variant that breaks it and fails: the MISS_ENTRIES-1 limit for replica misses, MemRead and MemWrite on channel 1, the eviction of a home line with sharers and the writeback of a dirty one (R3), a GetS to a written line (R4), an Inv ahead of Data (R5) and the write-back register bypasses (R2). The model documentation gives each counterexample as a sequence at the block's ports. The bench runs ``deadlock``, ``upgrade``, ``eviction`` and ``inv_race`` drive the same situations, but the sequences have not yet been written into the bench one by one.

@@ -48,7 +48,7 @@ endef
 flow-stamps:
 
 $(FLOW_BUILD)/%/synth.stamp: flow-stamps
-	$(call stamp,$(FLOW_COMMON) $(RTL_FILES) flow/$*/config.mk $(wildcard constraints/$*.*.sdc))
+	$(call stamp,$(FLOW_COMMON) $(RTL_FILES_$*) flow/$*/config.mk $(wildcard constraints/$*.*.sdc))
 
 $(FLOW_BUILD)/%/floorplan.stamp: flow-stamps
 	$(call stamp,$(FLOW_COMMON) $(FLOW_HOOKS) $(wildcard flow/$*/*.tcl) flow/$*/config.mk)

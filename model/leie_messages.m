@@ -111,8 +111,9 @@ var
 
 -- In the first configuration cluster 0 is home for lines 0 and 1, which
 -- share set 0, and clusters 1 and 2 hold replicas. In the second, cluster 0
--- is home for line 0 and cluster 1 for line 2, in set 1, and each reads the
--- other's line. Line 1 and cluster 2 are then idle.
+-- is home for line 0 and cluster 1 for line 2, in set 1, each reads the
+-- other's line and cluster 2 reads both. Line 1 is then idle. Every set
+-- has one way.
 function home_of(l: line_t): cluster_t;
 begin
   if l = 2 then
@@ -171,7 +172,7 @@ end;
 -- requests that a cluster port, and all ports together, may hold open
 function slots_of(c: cluster_t): count_t;
 begin
-  if c = 0 & CONFIGURATION = 1 | c = 2 & CONFIGURATION = 2 then
+  if (c = 0 & CONFIGURATION = 1) | (c = 2 & CONFIGURATION = 2) then
     return 1;
   end;
   return 2;

@@ -9,7 +9,7 @@
 const
   WAYS            : 2;
   LINES           : 3;
-  BYTES           : 4;
+  BYTES           : 3;
   MISS_ENTRIES    : 2;
   UPGRADE_CREDITS : 2;
   RESPONSE_SPACE  : 2;
@@ -17,10 +17,13 @@ const
   REPLICA_LINE    : 2;
   WRITTEN_LINE    : 0;
 
+  -- 1 lets the remote cluster write line 0 too, which doubles the run time
+  REMOTE_WRITES   : 0;
+
   -- 0 runs the rule proposed by the message model, 1 the rule as written
   FILL_RESERVES   : 0;
 
-  -- 0 is the design; 1 to 5 each break one rule, to show that a check fails
+  -- 0 is the design; 1 to 7 each break one rule, to show that a check fails
   MUTANT          : 0;
 
 type
@@ -37,10 +40,6 @@ type
   origin_t : enum { FromPort0, FromPort1, FromMesh };
   stage_t  : enum { Idle, Waiting, Issued };
 
-  -- Lines 0 and 1 are home lines and line 2 a replica, all in the one set.
-  -- Bytes 0 and 1 form word 0 and byte 2 word 1, both in data macro 0.
-  -- Byte 3 is in data macro 1. Each byte has its own check bit, which
-  -- must equal it.
   request_rec : record
     stage : stage_t;
     write : boolean;
@@ -58,6 +57,10 @@ type
   end;
   set_word : array [way_t] of tag_rec;
 
+  -- Lines 0 and 1 are home lines and line 2 a replica, all in the one set.
+  -- Bytes 0 and 1 are in data macro 0, so that writes to them are
+  -- read-modify-writes of one macro word, and byte 2 is in data macro 1.
+  -- Each byte has its own check bit in the check word, which must equal it.
   line_data : record
     data  : bytes_t;
     check : bytes_t;
@@ -135,17 +138,17 @@ type
   end;
 
 var
-  tags          : set_word;
-  lines         : array [way_t] of line_data;
-  twb           : twb_rec;
-  dwb           : dwb_rec;
-  first         : lookup_rec;
-  second        : lookup_rec;
-  entry         : array [entry_t] of entry_rec;
-  port          : array [port_t] of request_rec;
-  mesh          : request_rec;
-  inv_input     : boolean;
-  outbound      : array [slot_t] of message_t;
+  tags           : set_word;
+  lines          : array [way_t] of line_data;
+  twb            : twb_rec;
+  dwb            : dwb_rec;
+  first          : lookup_rec;
+  second         : lookup_rec;
+  entry          : array [entry_t] of entry_rec;
+  port           : array [port_t] of request_rec;
+  mesh           : request_rec;
+  inv_input      : boolean;
+  outbound       : array [slot_t] of message_t;
   outbound_used  : count_t;
   response_used  : count_t;
   response_queue : count_t;
@@ -168,7 +171,7 @@ var
 
 function macro_of(b: byte_t): count_t;
 begin
-  if b = 3 then
+  if b = 2 then
     return 1;
   end;
   return 0;
@@ -294,13 +297,49 @@ end;
 -- Outbound messages
 -- ----------------------------------------------------------------------------
 
-procedure send(k: message_kind_t; l: line_t; id: entry_t);
-var m: message_t; placed: boolean;
+function message_key(m: message_t): count_t;
+var k: count_t;
 begin
-  undefine m;
-  m.kind := k;
-  m.line := l;
-  m.id := id;
+  if isundefined(m.kind) then
+    return 15;
+  end;
+  switch m.kind
+  case GetS:     k := 0;
+  case MemRead:  k := 1;
+  case MemWrite: k := 2;
+  case Data:     k := 3;
+  case WriteAck: k := 4;
+  case InvAck:   k := 5;
+  case Inv:      k := 6;
+  end;
+  k := k * MISS_ENTRIES;
+  if !isundefined(m.id) then
+    k := k + m.id;
+  end;
+  return k;
+end;
+
+-- Outbound messages are kept sorted, so that their order makes no distinct
+-- states. They are delivered in any order.
+procedure sort_outbound();
+var m: message_t;
+begin
+  for pass: slot_t do
+    for i: slot_t do
+      if i < OUTBOUND_SPACE - 1 then
+        if message_key(outbound[i]) > message_key(outbound[i+1]) then
+          m := outbound[i];
+          outbound[i] := outbound[i+1];
+          outbound[i+1] := m;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure post(m: message_t);
+var placed: boolean;
+begin
   placed := false;
   for i: slot_t do
     if !placed & isundefined(outbound[i].kind) then
@@ -309,38 +348,37 @@ begin
     end;
   end;
   assert placed "outbound message without space";
+  sort_outbound();
+end;
+
+procedure send(k: message_kind_t; l: line_t; id: entry_t);
+var m: message_t;
+begin
+  undefine m;
+  m.kind := k;
+  m.line := l;
+  m.id := id;
+  post(m);
 end;
 
 procedure send_plain(k: message_kind_t; l: line_t);
-var placed: boolean;
+var m: message_t;
 begin
-  placed := false;
-  for i: slot_t do
-    if !placed & isundefined(outbound[i].kind) then
-      undefine outbound[i];
-      outbound[i].kind := k;
-      outbound[i].line := l;
-      placed := true;
-    end;
-  end;
-  assert placed "outbound message without space";
+  undefine m;
+  m.kind := k;
+  m.line := l;
+  post(m);
 end;
 
 procedure send_line(k: message_kind_t; l: line_t; id: entry_t; d: bytes_t);
-var placed: boolean;
+var m: message_t;
 begin
-  placed := false;
-  for i: slot_t do
-    if !placed & isundefined(outbound[i].kind) then
-      undefine outbound[i];
-      outbound[i].kind := k;
-      outbound[i].line := l;
-      outbound[i].id := id;
-      outbound[i].data := d;
-      placed := true;
-    end;
-  end;
-  assert placed "outbound message without space";
+  undefine m;
+  m.kind := k;
+  m.line := l;
+  m.id := id;
+  m.data := d;
+  post(m);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -358,11 +396,45 @@ begin
   end;
 end;
 
+-- Open entries are kept in the order of allocation from entry 0, so that
+-- their placement makes no distinct states. References are renumbered.
+procedure renumber(var x: entry_t; e: entry_t);
+begin
+  if !isundefined(x) then
+    if x > e then
+      x := x - 1;
+    end;
+  end;
+end;
+
 procedure retire(e: entry_t);
 begin
   release(e);
-  undefine entry[e];
-  entry[e].kind := Free;
+  for f: entry_t do
+    if f >= e & f < MISS_ENTRIES - 1 then
+      entry[f] := entry[f+1];
+    end;
+  end;
+  undefine entry[MISS_ENTRIES-1];
+  entry[MISS_ENTRIES-1].kind := Free;
+  for f: entry_t do
+    if entry[f].kind = Held then
+      renumber(entry[f].waits_on, e);
+    end;
+  end;
+  for i: slot_t do
+    if !isundefined(outbound[i].kind) then
+      renumber(outbound[i].id, e);
+    end;
+  end;
+  sort_outbound();
+  renumber(held_gets_id, e);
+  if second.valid then
+    renumber(second.victim_entry, e);
+  end;
+  if first.valid then
+    renumber(first.entry, e);
+  end;
 end;
 
 function allocate(): entry_t;
@@ -901,17 +973,22 @@ begin
   if !second.valid | !second.read_way then
     return;
   end;
-  if dwb.valid & dwb.way = second.way & MUTANT != 1 then
+  if dwb.valid & dwb.way = second.way & MUTANT != 1
+     & !(MUTANT = 6 & !(dwb.macro0 & dwb.macro1))
+     & !(MUTANT = 7 & second.merge & !(dwb.macro0 & dwb.macro1)) then
     for b: byte_t do
       if (dwb.macro0 & macro_of(b) = 0) | (dwb.macro1 & macro_of(b) = 1) then
         second.data.data[b] := dwb.line.data[b];
       end;
     end;
-    if MUTANT != 2 then
+    if !(MUTANT = 2 & !(dwb.macro0 & dwb.macro1)) then
       second.data.check := dwb.line.check;
     end;
   end;
   for b: byte_t do
+    if isundefined(second.data.data[b]) | isundefined(second.data.check[b]) then
+      error "lookup read a line that the data macros do not hold yet";
+    end;
     if second.data.check[b] != second.data.data[b] then
       error "check bits do not match data";
     end;
@@ -988,6 +1065,10 @@ procedure clock(issuing: boolean; s: source_t; e: entry_t);
 var t: set_word; changed: boolean; next: dwb_rec;
 begin
 
+  -- the ports take every registered response
+  response_used := response_used - response_queue;
+  response_queue := 0;
+
   -- even cycle: stage C of the older lookup, stage A of a new one
   stage_c();
   undefine first;
@@ -1035,9 +1116,27 @@ begin
   end;
   dwb := next;
 
+  -- only the work of stages C and D moves on
   second := first;
   undefine first;
   first.valid := false;
+  alias x: second do
+    if x.valid then
+      undefine x.source;
+      undefine x.entry;
+      undefine x.reserve_entry;
+      undefine x.reserve_response;
+      undefine x.reserve_credit;
+      undefine x.reserve_outbound;
+      undefine x.used_response;
+      undefine x.used_outbound;
+      undefine x.tags;
+      if !(x.read_way | x.respond | x.send_data | x.send_ack | x.install) then
+        undefine x;
+        x.valid := false;
+      end;
+    end;
+  end;
 end;
 
 function quiet(): boolean;
@@ -1121,10 +1220,12 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- A write always changes its byte, so that a lost write is always seen.
+-- Port 0 reads every line and writes line 0. Port 1 only writes line 0,
+-- as the second source of back-to-back writes.
 ruleset p: port_t; l: line_t; write: boolean; b: byte_t do
   rule "port request"
     accepting & port[p].stage = Idle
-    & (write -> l = WRITTEN_LINE) & (!write -> b = 0)
+    & (write -> l = WRITTEN_LINE) & (!write -> b = 0 & p = 0)
   ==>
   begin
     undefine port[p];
@@ -1140,8 +1241,8 @@ end;
 
 ruleset l: line_t; write: boolean do
   rule "remote request"
-    accepting & mesh.stage = Idle & l != REPLICA_LINE
-    & (write -> l = WRITTEN_LINE)
+    accepting & mesh.stage = Idle & l = WRITTEN_LINE
+    & (write -> REMOTE_WRITES = 1)
   ==>
   begin
     undefine mesh;
@@ -1156,19 +1257,14 @@ ruleset l: line_t; write: boolean do
 end;
 
 -- Another cluster writes the replica line at its home, which first
--- invalidates this cluster when it counts it as a sharer.
+-- invalidates this cluster. Writes while this cluster is not a sharer are
+-- left out, because nothing here can see them.
 rule "remote write of the replica line"
-  accepting & !remote_write & !inv_input
+  accepting & replica_shared & !remote_write
 ==>
 begin
-  if replica_shared then
-    remote_write := true;
-    inv_input := true;
-  else
-    for b: byte_t do
-      latest[REPLICA_LINE][b] := !latest[REPLICA_LINE][b];
-    end;
-  end;
+  remote_write := true;
+  inv_input := true;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -1191,6 +1287,7 @@ ruleset i: slot_t do
   begin
     m := outbound[i];
     undefine outbound[i];
+    sort_outbound();
     outbound_used := outbound_used - 1;
     switch m.kind
     case GetS:
@@ -1267,14 +1364,6 @@ ruleset e: entry_t do
   begin
     retire(e);
   end;
-end;
-
-rule "response taken"
-  response_queue > 0
-==>
-begin
-  response_queue := response_queue - 1;
-  response_used := response_used - 1;
 end;
 
 rule "stop requests"

@@ -190,6 +190,7 @@ module leie_llc (
   logic [3:0][4:0]   smsg_dst;
   logic [3:0][5:0]   smsg_id;
   logic [3:0][5:0]   smsg_slot;
+  logic [3:0][39:0]  slice_smsg_addr;
   logic [3:0][39:0]  smsg_addr;
   logic [3:0][63:0]  smsg_wdata;
   logic [3:0][7:0]   smsg_be;
@@ -202,6 +203,7 @@ module leie_llc (
   logic [3:0]        upg_valid;
   logic [3:0]        upg_entry;
   logic [3:0][31:0]  upg_vector;
+  logic [3:0][39:0]  slice_upg_addr;
   logic [3:0][39:0]  upg_addr;
   logic [3:0][1:0]   upg_done;
 
@@ -414,6 +416,14 @@ module leie_llc (
   // ==========================================================================
   // Slices
   // ==========================================================================
+  // Upgrade addresses are line addresses and message addresses word
+  // addresses, so their low bits are constant in the slice netlist and have
+  // no arc in its timing view. They are tied here rather than registered.
+  for (genvar s = 0; s < 4; s++) begin : g_aligned
+    assign upg_addr[s]  = {slice_upg_addr[s][39:6], 6'd0};
+    assign smsg_addr[s] = {slice_smsg_addr[s][39:3], 3'd0};
+  end
+
   leie_slice u_slice_0 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[0]),
@@ -474,7 +484,7 @@ module leie_llc (
     .smsg_dst            (smsg_dst[0]),
     .smsg_id             (smsg_id[0]),
     .smsg_slot           (smsg_slot[0]),
-    .smsg_addr           (smsg_addr[0]),
+    .smsg_addr           (slice_smsg_addr[0]),
     .smsg_wdata          (smsg_wdata[0]),
     .smsg_be             (smsg_be[0]),
     .smsg_poison         (smsg_poison[0]),
@@ -484,7 +494,7 @@ module leie_llc (
     .upg_valid           (upg_valid[0]),
     .upg_entry           (upg_entry[0]),
     .upg_vector          (upg_vector[0]),
-    .upg_addr            (upg_addr[0]),
+    .upg_addr            (slice_upg_addr[0]),
     .upg_done            (upg_done[0])
   );
 
@@ -548,7 +558,7 @@ module leie_llc (
     .smsg_dst            (smsg_dst[1]),
     .smsg_id             (smsg_id[1]),
     .smsg_slot           (smsg_slot[1]),
-    .smsg_addr           (smsg_addr[1]),
+    .smsg_addr           (slice_smsg_addr[1]),
     .smsg_wdata          (smsg_wdata[1]),
     .smsg_be             (smsg_be[1]),
     .smsg_poison         (smsg_poison[1]),
@@ -558,7 +568,7 @@ module leie_llc (
     .upg_valid           (upg_valid[1]),
     .upg_entry           (upg_entry[1]),
     .upg_vector          (upg_vector[1]),
-    .upg_addr            (upg_addr[1]),
+    .upg_addr            (slice_upg_addr[1]),
     .upg_done            (upg_done[1])
   );
 
@@ -622,7 +632,7 @@ module leie_llc (
     .smsg_dst            (smsg_dst[2]),
     .smsg_id             (smsg_id[2]),
     .smsg_slot           (smsg_slot[2]),
-    .smsg_addr           (smsg_addr[2]),
+    .smsg_addr           (slice_smsg_addr[2]),
     .smsg_wdata          (smsg_wdata[2]),
     .smsg_be             (smsg_be[2]),
     .smsg_poison         (smsg_poison[2]),
@@ -632,7 +642,7 @@ module leie_llc (
     .upg_valid           (upg_valid[2]),
     .upg_entry           (upg_entry[2]),
     .upg_vector          (upg_vector[2]),
-    .upg_addr            (upg_addr[2]),
+    .upg_addr            (slice_upg_addr[2]),
     .upg_done            (upg_done[2])
   );
 
@@ -696,7 +706,7 @@ module leie_llc (
     .smsg_dst            (smsg_dst[3]),
     .smsg_id             (smsg_id[3]),
     .smsg_slot           (smsg_slot[3]),
-    .smsg_addr           (smsg_addr[3]),
+    .smsg_addr           (slice_smsg_addr[3]),
     .smsg_wdata          (smsg_wdata[3]),
     .smsg_be             (smsg_be[3]),
     .smsg_poison         (smsg_poison[3]),
@@ -706,7 +716,7 @@ module leie_llc (
     .upg_valid           (upg_valid[3]),
     .upg_entry           (upg_entry[3]),
     .upg_vector          (upg_vector[3]),
-    .upg_addr            (upg_addr[3]),
+    .upg_addr            (slice_upg_addr[3]),
     .upg_done            (upg_done[3])
   );
 

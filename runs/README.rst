@@ -39,6 +39,26 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - not routed
      - not run
      - 113,033 (core)
+   * - ``place-2``
+     - ``14f2637``
+     - ``leie_slice``
+     - global and detailed placement
+     - +10.8
+     - 0
+     - -4.0
+     - not routed
+     - not run
+     - 22,217 (core)
+   * - ``place-2``
+     - ``14f2637``
+     - ``leie_llc``
+     - global and detailed placement
+     - -16.3
+     - -28
+     - +5.1
+     - not routed
+     - not run
+     - 113,033 (core)
 
 The function runs are given in the following table.
 
@@ -65,3 +85,7 @@ The function runs are given in the following table.
      - ``c479984``
      - mutants, top
      - 27 of 30 and 18 of 20 caught
+   * - ``mutants-3``
+     - ``14f2637``
+     - bench and mutants, top
+     - all runs pass, 27 of 30 and 18 of 20 caught

@@ -30,11 +30,11 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/leie_sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/leie_sram_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan

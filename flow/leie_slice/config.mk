@@ -13,7 +13,7 @@ export LEVEL_DIR = $(PROJECT_ROOT)/flow/leie_slice
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-export VERILOG_FILES      = $(RTL_FILES)
+export VERILOG_FILES      = $(SLICE_RTL_FILES)
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/leie_slice.flow.sdc
 export MACROS             = fakeram7_64x256 fakeram_256x128 fakeram_256x64
 export SYNTH_HIERARCHICAL = 0
