@@ -52,5 +52,7 @@ Early sign-off of the top's netlist from this run found 72 register inputs
 with no timing arc: the top registered the low bits of the slice's
 upgrade and message addresses, which are constant in the slice netlist.
 They are now tied at the top (``g_aligned`` in ``leie_llc.sv``), in the
-commit that adds this record. The early run of that netlist is not yet
-repeated.
+commit that adds this record. The early sign-off of the top's netlist
+synthesized from that commit then passes lock, exceptions, constrained and
+sdc (19 of 19 constrained items), and the early sign-off of the placed slice
+passes as well.
