@@ -86,6 +86,6 @@ The function runs are given in the following table.
      - mutants, top
      - 27 of 30 and 18 of 20 caught
    * - ``mutants-3``
-     - ``14f2637``
+     - ``8a4d24d``
      - bench and mutants, top
      - all runs pass, 27 of 30 and 18 of 20 caught
