@@ -26,7 +26,12 @@ export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN  = 10
+# Slew and capacitance repair aim 20% inside Liberty's limits. Routed
+# wires lengthened five high-fanout nets of the slice past the 320 ps slew
+# limit, worst 407 ps, where the global-route estimate had met it (route-1).
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 export TNS_END_PERCENT    = 100
 export SKIP_REPORT_METRICS = 1

@@ -23,7 +23,7 @@ $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	ABC_CLOCK_PERIOD_IN_PS=$(CORE_PERIOD_PS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	SET_RC_TCL=$(PROJECT_ROOT)/flow/scripts/set_rc.tcl
+	LAYER_PARASITICS_FILE=$(PROJECT_ROOT)/flow/scripts/set_rc.tcl
 endef
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -54,7 +54,7 @@ STAGE_INPUTS_synth     = $(RTL_FILES_$(1)) $(wildcard constraints/$(1).*.sdc)
 STAGE_INPUTS_floorplan = flow/scripts/scan_replace.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl
 STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl
 STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-                         $(wildcard flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
+                         $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
 STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl)
 STAGE_INPUTS_route     = flow/closure.mk flow/scripts/route_repair.tcl $(wildcard flow/$(1)/repair.tcl)
 STAGE_INPUTS_final     = flow/closure.mk

@@ -22,15 +22,15 @@ export SYNTH_HIERARCHICAL = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 # Size for 56% of cells, taps and macros over the core at sign-off. The
-# stand-in netlist gave 3,450 um2 of cells, 3,800 with scan flops; repair,
-# the tree and about 4,400 hold buffers add some 25%, to 4,760 um2. With
-# 7,876 um2 of SRAM the core is (7,876 + 4,760) / 0.56 = 22,560 um2. The
-# slice is 15 um wider than tall so that two slices and the 52 um band give
-# a square die. Sides are multiples of 0.432 um and 4.32 um, which keep
-# tracks, sites and row pairs aligned in mirrored copies. The core stands
-# 0.54 um in, since pdngen turns grid shapes that touch the edge into pins.
-export DIE_AREA            = 0 0 158.112 142.56
-export CORE_AREA           = 0.54 0.54 157.572 142.02
+# routed slice of route-1 had 5,725 um2 of cells and taps (run signoff-1)
+# and 7,876 um2 of SRAM, so the core is (7,876 + 5,725) / 0.56 = 24,288
+# um2. The slice is about 20 um wider than tall so that two slices and the
+# band give a near-square die. The width is a multiple of 0.432 um and the
+# height of 4.32 um, which keep tracks, sites and row pairs aligned in
+# mirrored copies. The core stands 0.54 um in, since pdngen turns grid
+# shapes that touch the edge into pins.
+export DIE_AREA            = 0 0 167.616 146.88
+export CORE_AREA           = 0.54 0.54 167.076 146.34
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER   = M6
@@ -45,3 +45,11 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_V          = M5
 export PLACE_PINS_ARGS      = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY        = 0.50
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Repair before detailed routing aims 40 ps past the period. The routed
+# slice of route-1 lost 78.5 ps of setup between the global-route estimate
+# (+0.5 ps) and its extracted parasitics (-78.0 ps at SS, run signoff-1).
+export SETUP_SLACK_MARGIN = 40

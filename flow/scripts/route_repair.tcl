@@ -54,6 +54,9 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# On the routed database the repair aims at the period itself: the margin
+# that the earlier stages keep for routing would touch more nets here.
+set ::env(SETUP_SLACK_MARGIN) 0
 remove_fillers
 global_route -start_incremental
 repair_design_helper

@@ -2,13 +2,13 @@
 # set_rc.tcl - wire parasitics for estimates, on top of the platform's
 # ============================================================================
 
-# The platform's figures first, then two changes of this project's.
+# ORFS reads this file as LAYER_PARASITICS_FILE in place of the platform's
+# setRC.tcl (flow/flow.mk).
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform estimates clock wires at 51 ohm/um, where the tree is routed
-# on M5 and above at 19 ohm/um. The tree is estimated on M5, the layer it
-# is routed on.
-set_wire_rc -clock -layer M5
+# The platform's clock wire figure (51 ohm/um) stays. The slice's tree was
+# estimated with it at a register mean of 302 to 310 ps at SS, and its
+# extracted sign-off latency was 305 ps (runs/route-1.rst).
 
 # The platform gives M8 and M9 no resistance, which stops the power grid
 # analysis of the top (PSM-0021). Figures from the kit's extraction rules.
