@@ -51,11 +51,12 @@ flow-stamps:
 # also reruns when the database before it is rewritten.
 FLOW_LEVEL_FILES = $(FLOW_COMMON) flow/$(1)/config.mk flow/scripts/set_rc.tcl
 STAGE_INPUTS_synth     = $(RTL_FILES_$(1)) $(wildcard constraints/$(1).*.sdc)
-STAGE_INPUTS_floorplan = flow/scripts/scan_replace.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl
+STAGE_INPUTS_floorplan = flow/scripts/scan_replace.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
+                         $(wildcard flow/$(1)/fastroute.tcl)
 STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl
 STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                          $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
-STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl)
+STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl)
 STAGE_INPUTS_route     = flow/closure.mk flow/scripts/route_repair.tcl $(wildcard flow/$(1)/repair.tcl)
 STAGE_INPUTS_final     = flow/closure.mk
 
@@ -66,6 +67,12 @@ $(FLOW_BUILD)/%.stamp: flow-stamps
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# The repair round on the routed database (route_repair.tcl) is left out
+# unless ROUTE_REPAIR = 1. Its detailed route of the 902 touched nets stood
+# at 753,652 violations halfway through its first pass and was stopped
+# (route-2); its repair itself met the slice's figures.
+ROUTE_REPAIR ?= 0
+
 # Each stage runs ORFS's own steps unconditionally and keeps its database in
 # the level's results folder. Logs stay beside it under logs/.
 define flow_level
@@ -88,8 +95,8 @@ $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(FLO
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb $(FLOW_BUILD)/$(1)/route.stamp
 	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/$(1)/route.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/route.log; exit 1; }
-	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-	  > $(FLOW_BUILD)/$(1)/route_repair.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/route_repair.log; exit 1; }
+	$(if $(filter 1,$(ROUTE_REPAIR)),$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	  > $(FLOW_BUILD)/$(1)/route_repair.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/route_repair.log; exit 1; })
 
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/5_route.odb $(FLOW_BUILD)/$(1)/final.stamp
 	$(call orfs,$(1)) do-finish do-gds > $(FLOW_BUILD)/$(1)/final.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/final.log; exit 1; }

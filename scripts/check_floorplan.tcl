@@ -302,9 +302,11 @@ proc port_side { bterm } {
 if { $level == "leie_slice" } {
   set groups [list "*" bottom [expr { 0.25 * [$die dx] }] [$die xMax]]
 } else {
+  # Ports 0 and 1 lie near the centre of the south edge: within 120 um of
+  # it, the span that their 780 pins need on M7 (flow/leie_llc/pins.tcl).
   set slice_box [[dict get $slices 3] getBBox]
   set groups [list \
-    {cl0_* cl1_*} bottom [expr { $centre_x - 80 * $dbu }] [expr { $centre_x + 80 * $dbu }] \
+    {cl0_* cl1_*} bottom [expr { $centre_x - 120 * $dbu }] [expr { $centre_x + 120 * $dbu }] \
     {cl2_* cl3_*} left   $band_low $band_high \
     {mesh_*}      top    [$slice_box xMin] [$slice_box xMax] \
     {clk rst_n strap_cluster_id* scan_*} bottom [expr { $centre_x - 10 * $dbu }] [expr { $centre_x + 10 * $dbu }]]

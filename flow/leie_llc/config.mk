@@ -37,21 +37,22 @@ export MACROS             = fakeram7_64x256 fakeram_256x128 fakeram_256x64
 # ----------------------------------------------------------------------------
 # Two slices of 167.616 x 146.88 um side by side, with a 9.72 um centre
 # channel and 9.936 um free beside the east slices, give 355.32 um with
-# the west margin. Two slices and a 77.76 um band give 372.6 um with the
+# the west margin. Two slices and a 116.64 um band give 411.48 um with the
 # south and north margins. The band takes the top's cells and the two fill
-# buffer macros of 46.8 um height. A band of 51.84 um held the cells at
-# about half its area, but global routing overflowed its horizontal
-# tracks and spilled over the slices, where only M7 runs, and the macros
-# left 2.5 um above and below them for wires to pass (route-1). The
-# taller band gives 1.5 times the horizontal tracks and 15 um corridors
-# beside the macros. Macros must lie in the core, and pdngen turns grid
-# shapes at the die edge into pins, so the core stands in by a row pair
-# at the south and north and by 0.432 um at the west. The east slices,
-# mirrored in x, stand 0.216 um off the 0.432 um grid, which puts their M5
-# pins on the top's tracks.
-export DIE_AREA            = 0 0 355.32 372.6
-export CORE_AREA           = 0.432 0.54 354.888 372.06
-export BAND_HEIGHT         = 77.76
+# buffer macros of 46.8 um height. Its height is set by wires, not cells:
+# the crossbars and the mesh interface need some 2.4 m of wire, all of it
+# in the band but for M7 over the slices. A band of 51.84 um overflowed
+# in global routing (route-1), and one of 77.76 um still left 216,799
+# overflow, its demand at 95% of the derated tracks (route-2 trial). The
+# die is 1.16 times as tall as wide. Macros must lie in the core, and
+# pdngen turns grid shapes at the die edge into pins, so the core stands
+# in by a row pair at the south and north and by 0.432 um at the west. The
+# east slices, mirrored in x, stand 0.216 um off the 0.432 um grid, which
+# puts their M5 pins on the top's tracks.
+export DIE_AREA            = 0 0 355.32 411.48
+export CORE_AREA           = 0.432 0.54 354.888 410.94
+export BAND_HEIGHT         = 116.64
+export FASTROUTE_TCL        = $(LEVEL_DIR)/fastroute.tcl
 export CHANNEL_WIDTH       = 9.72
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
@@ -65,10 +66,10 @@ export SCAN_CHAINS         = 16
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M7
-# The band's cells take about a third of its rows. A lower target density
+# The band's cells take about a fifth of its rows. A lower target density
 # spreads them over the band, so that wires, which limit the band, have
 # room beside them.
-export PLACE_DENSITY        = 0.40
+export PLACE_DENSITY        = 0.30
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -49,8 +49,10 @@ dict for {index place} $slice_places {
 
 # fill buffer
 # The pair stands in the east half of the band, between the crossbars at
-# the centre and the mesh interface at the east end, its pins facing a
-# shared channel.
+# the centre and the mesh interface at the east end. Each macro turns its
+# pins outward, the west one to the crossbars and the east one to the mesh
+# interface. With the pins of both facing a shared 8.64 um channel, global
+# routing overflowed most at that channel (route-2 trial).
 set fill_macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram7_64x256" } {
@@ -69,9 +71,9 @@ set fill_y      [expr { floor(($band_bottom + ($band_height - $fill_height) / 2)
 set die_width   [expr { [$die dx] / double($dbu) }]
 set fill_x      [expr { floor((0.72 * $die_width - $fill_width - 4.32) / 0.432) * 0.432 }]
 
-place_macro -macro_name [[lindex $fill_macros 0] getName] -location "$fill_x $fill_y" -orientation MY
+place_macro -macro_name [[lindex $fill_macros 0] getName] -location "$fill_x $fill_y" -orientation R0
 set fill_x [expr { ceil(($fill_x + $fill_width + 8.64) / 0.432) * 0.432 }]
-place_macro -macro_name [[lindex $fill_macros 1] getName] -location "$fill_x $fill_y" -orientation R0
+place_macro -macro_name [[lindex $fill_macros 1] getName] -location "$fill_x $fill_y" -orientation MY
 
 # rows
 # Only the band holds cells. Rows beside the slices would put taps and

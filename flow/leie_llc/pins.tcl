@@ -24,11 +24,17 @@ set band_high [expr { $south + $slice_height + $band_height - 1 }]
 set_io_pin_constraint -region left:$band_low-$band_high -pin_names [get_ports {cl2_* cl3_*}]
 
 # cluster ports 0 and 1
-# On the south edge about the centre channel, through which and over the
-# south slices on M7 they reach the band.
-set south_low  [expr { $centre - 60 }]
-set south_high [expr { $centre + 60 }]
-set_io_pin_constraint -region bottom:$south_low-$south_high -pin_names [get_ports {cl0_* cl1_*}]
+# On the south edge either side of the centre channel, port 0 over slice 0
+# and port 1 over slice 1, from which they reach the band on M7. Some 780
+# pins on 120 um of edge overflowed the M7 tracks above the south slices in
+# global routing (route-2 trial), so each port takes 110 um. The channel's
+# mouth stays free for the clock, reset, strap and scan pins.
+set port0_low  [expr { $channel_west - 110 }]
+set port0_high [expr { $channel_west - 1 }]
+set port1_low  [expr { $channel_east + 1 }]
+set port1_high [expr { $channel_east + 110 }]
+set_io_pin_constraint -region bottom:$port0_low-$port0_high -pin_names [get_ports {cl0_*}]
+set_io_pin_constraint -region bottom:$port1_low-$port1_high -pin_names [get_ports {cl1_*}]
 
 # clock, reset, strap and scan
 # In the mouth of the centre channel, so that the tree starts at the middle
