@@ -57,7 +57,7 @@ STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl
 STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                          $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
 STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl)
-STAGE_INPUTS_route     = flow/closure.mk flow/scripts/route_repair.tcl $(wildcard flow/$(1)/repair.tcl)
+STAGE_INPUTS_route     = flow/closure.mk flow/scripts/route_repair.tcl flow/scripts/vt_swap.tcl $(wildcard flow/$(1)/repair.tcl)
 STAGE_INPUTS_final     = flow/closure.mk
 
 $(FLOW_BUILD)/%.stamp: flow-stamps
@@ -72,6 +72,12 @@ $(FLOW_BUILD)/%.stamp: flow-stamps
 # at 753,652 violations halfway through its first pass and was stopped
 # (route-2); its repair itself met the slice's figures.
 ROUTE_REPAIR ?= 0
+# The threshold swaps on the routed database (vt_swap.tcl) are left out
+# unless VT_SWAP = 1. On the slice they took setup at SS from -21.1 to
+# passing, but sign-off then found 12 M2 wires of the database missing
+# from the GDS (lvs gds/wires), with and without flops among the swapped
+# cells; the same database written back without swaps passed (route-2).
+VT_SWAP ?= 0
 
 # Each stage runs ORFS's own steps unconditionally and keeps its database in
 # the level's results folder. Logs stay beside it under logs/.
@@ -95,6 +101,8 @@ $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(FLO
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb $(FLOW_BUILD)/$(1)/route.stamp
 	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/$(1)/route.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/route.log; exit 1; }
+	$(if $(filter 1,$(VT_SWAP)),$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
+	  > $(FLOW_BUILD)/$(1)/vt_swap.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/vt_swap.log; exit 1; })
 	$(if $(filter 1,$(ROUTE_REPAIR)),$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
 	  > $(FLOW_BUILD)/$(1)/route_repair.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/route_repair.log; exit 1; })
 

@@ -37,20 +37,25 @@ export MACROS             = fakeram7_64x256 fakeram_256x128 fakeram_256x64
 # ----------------------------------------------------------------------------
 # Two slices of 167.616 x 146.88 um side by side, with a 9.72 um centre
 # channel and 9.936 um free beside the east slices, give 355.32 um with
-# the west margin. Two slices and a 116.64 um band give 411.48 um with the
+# the west margin. Two slices and a 116.64 um band give 419.04 um with the
 # south and north margins. The band takes the top's cells and the two fill
 # buffer macros of 46.8 um height. Its height is set by wires, not cells:
-# the crossbars and the mesh interface need some 2.4 m of wire, all of it
+# the crossbars and the mesh interface need some 1.8 m of wire, all of it
 # in the band but for M7 over the slices. A band of 51.84 um overflowed
 # in global routing (route-1), and one of 77.76 um still left 216,799
-# overflow, its demand at 95% of the derated tracks (route-2 trial). The
-# die is 1.16 times as tall as wide. Macros must lie in the core, and
+# overflow after ten extra iterations, at a demand of 51% of the derated
+# resources, most of it in the band and at the port pins (route-2 trial). The
+# die is 1.18 times as tall as wide. Macros must lie in the core, and
 # pdngen turns grid shapes at the die edge into pins, so the core stands
-# in by a row pair at the south and north and by 0.432 um at the west. The
-# east slices, mirrored in x, stand 0.216 um off the 0.432 um grid, which
-# puts their M5 pins on the top's tracks.
-export DIE_AREA            = 0 0 355.32 411.48
-export CORE_AREA           = 0.432 0.54 354.888 410.94
+# in by 0.432 um at the west. At the south and north it stands in by 4.32
+# um: the pins of ports 0 and 1 and of the mesh reach the band on M7 over
+# the slices, where no horizontal track is free, and with a row pair of
+# margin global routing overflowed in the edge's gcells for want of room
+# to step aside (route-2 trial). The east slices, mirrored in x, stand
+# 0.216 um off the 0.432 um grid, which puts their M5 pins on the top's
+# tracks.
+export DIE_AREA            = 0 0 355.32 419.04
+export CORE_AREA           = 0.432 4.32 354.888 414.72
 export BAND_HEIGHT         = 116.64
 export FASTROUTE_TCL        = $(LEVEL_DIR)/fastroute.tcl
 export CHANNEL_WIDTH       = 9.72

@@ -2,9 +2,9 @@
 # fastroute.tcl - top routing layers and capacity
 # ============================================================================
 
-# The band carries some 2.4 m of wire, at about its whole capacity under
-# the platform's flat reduction of 0.25 (216,799 overflow after ten extra
-# iterations, route-2 trial). The upper layers keep more of their tracks
+# The band carries some 1.8 m of wire. Under the platform's flat reduction
+# of 0.25 a 77.76 um band left 216,799 overflow after ten extra iterations
+# (route-2 trial). The upper layers keep more of their tracks
 # for global routing; M2 and M3 keep the platform's reduction, since pin
 # access crowds them.
 set_global_routing_layer_adjustment M2 0.25
