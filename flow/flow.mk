@@ -57,7 +57,8 @@ STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl
 STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                          $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
 STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl)
-STAGE_INPUTS_route     = flow/closure.mk flow/scripts/route_repair.tcl flow/scripts/vt_swap.tcl $(wildcard flow/$(1)/repair.tcl)
+STAGE_INPUTS_route     = flow/closure.mk flow/scripts/route_repair.tcl flow/scripts/vt_swap.tcl \
+                         flow/scripts/extract.tcl $(wildcard flow/$(1)/repair.tcl)
 STAGE_INPUTS_final     = flow/closure.mk
 
 $(FLOW_BUILD)/%.stamp: flow-stamps

@@ -19,15 +19,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# One set of RC rules serves both corners. Each corner reads the SPEF on
-# its own, since a single read leaves the fast corner without it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_repair_before.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+source $::env(FLOW_SCRIPTS)/extract.tcl
+leie_extract $::env(RESULTS_DIR)/5_4_repair_before.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators -digits 3 > $::env(REPORTS_DIR)/5_4_slew_before.rpt

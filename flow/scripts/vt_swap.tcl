@@ -18,13 +18,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_vt_swap.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+source $::env(FLOW_SCRIPTS)/extract.tcl
+leie_extract $::env(RESULTS_DIR)/5_4_vt_swap.spef
 
 # The instance of a pin, from its full name; none for a port.
 proc pin_inst { pin } {
