@@ -99,6 +99,56 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - not routed
      - not run
      - 113,033 (core)
+   * - ``cts-3``
+     - ``8efd2a2``
+     - ``leie_llc``
+     - clock tree trials (latency only)
+     - not repaired
+     - 
+     - 
+     - not routed
+     - not run
+     - 113,687 and 132,392 (die)
+   * - ``route-2``
+     - ``596480f``
+     - ``leie_slice``
+     - GDS, full sign-off (``signoff-5``)
+     - -21.1
+     - -130.9
+     - -1.4
+     - 0 (global route)
+     - 0
+     - 24,619 (die), 5,899 cells
+   * - ``route-2`` a
+     - ``8efd2a2``
+     - ``leie_llc``
+     - clock tree and setup repair; global route stopped with overflow
+     - -23.2 (placement estimate)
+     - 
+     - not repaired
+     - not converging
+     - not run
+     - 132,392 (die)
+   * - ``route-2`` a2
+     - ``8efd2a2`` with the pin and fill buffer changes of ``6f8623b``
+     - ``leie_llc``
+     - global route on the placement
+     - not read
+     - 
+     - 
+     - 216,799
+     - not run
+     - 132,392 (die)
+   * - ``route-2`` b
+     - ``596480f``
+     - ``leie_llc``
+     - clock tree and setup repair; global route stopped with overflow
+     - -70.4 (placement estimate)
+     - 
+     - not repaired
+     - 11,577 after 10 extra iterations
+     - not run
+     - 148,893 (die)
 
 The function runs are given in the following table.
 
