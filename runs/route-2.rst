@@ -173,7 +173,7 @@ slice 0 were::
     M3 128 boxes, M5 122 boxes, M7 40 boxes
 
 A guide of ``cl0_rsp_data[5]`` runs on M5 from the pin at the die edge to
-y = 152 um, across the slice. Three trials in sessions of their own on
+y = 152 um, across the slice. Four trials in sessions of their own on
 trial b's tree database showed the following.
 
 - A region adjustment of 1.0 on M2 to M6 over each slice: 117 M5 boxes
@@ -184,6 +184,10 @@ trial b's tree database showed the following.
   seconds, no M3 or M5 box over slice 0 and 289 on M7, a total wire
   overflow of 68,161 by its own count; the flow's repair after global
   routing then stopped (RSZ-0074, no tree from the global routes).
+
+- Global-route reductions of 0.6 on M3 and M5 everywhere: M7's share
+  over slice 0 rose (M3 130, M5 75, M7 89 boxes), M7's own overflow rose
+  to 120,519 with no extra iteration; no gain.
 
 The cause, a layer assignment that ignores the obstruction, is that of
 the router's known behaviour with guides under obstructed layers; no
