@@ -201,8 +201,9 @@ router without the repair after it (``GLOBAL_ROUTE_ARGS = -use_cugr
 detailed routing, capped at 20 passes. The alternative router reported
 68,161 of wire overflow by its own count and 1,794,521 um of wire. These
 settings are a trial, run through the flow's steps with the settings on
-the command line, and are not in the flow's files; the detailed route
-was still in its first pass when this record was written.
+the command line, and are not in the flow's files. At landing its detailed route was still in its first
+pass, at 60% with 50,228 violations after about 50 minutes on 8 threads,
+which points to several hours for the first passes alone.
 
 3. Findings for the next pass
 =============================
