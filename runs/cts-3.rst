@@ -77,8 +77,11 @@ Slice branch
 The slices' clock pins were reached at 307.5 ps, with their own trees
 (226 to 379 ps in the views from the slice's tree stage) some 610 ps on
 average and about 687 ps at the latest, over the 580 ps insertion limit.
-Of the 307.5 ps, about 88 ps are the 147 um wire from the clock port up the
-centre channel, which has no rows for a buffer, and about 100 ps the
-unbuffered 166 um branch to the north slices' pins. A repeater every 40 um
-on each branch (18 BUFx12) made it worse, 330.8 ps, since each repeater
-adds 23 ps to the 6 ps of wire it saves; the trial was dropped.
+Of the 307.5 ps, the 147 um wire from the clock port up the centre channel,
+which has no rows for a buffer, took 88 ps on route-1's placement with the
+gates split (a timing report of that database), and the unbuffered 166 um
+branch to the north slices' pins comes to about 100 ps by an Elmore
+estimate at the platform's clock wire figure. A repeater every 40 um on
+each branch (18 BUFx12) made it worse, 330.8 ps: a BUFx12 stage took 21
+to 24 ps in the timing reports, against some 6 ps of wire that a 40 um
+segment saves by the same estimate. The trial was dropped.

@@ -4,8 +4,8 @@ route-2: slice at the 56% outline, top band sized for wires
 
 The second full pass. The slice was rebuilt from synthesis at the recorded
 outline for 56% (commits ``8efd2a2`` to ``596480f``) and signed off
-(``signoff run signoff/leie_slice.toml -j 6``, runs ``signoff-2`` and
-``signoff-3``). The top went through three floorplans in this pass. Timing,
+(``signoff run signoff/leie_slice.toml``, runs ``signoff-2`` to
+``signoff-5``, see 1.2). The top went through three floorplans in this pass. Timing,
 power and IR drop rest on the fakeram abstracts and are estimates.
 
 1. Slice
@@ -106,6 +106,7 @@ slice: 24 checks pass and four stay open.
      - no row in ``runs/signoff.csv`` until the level passes
    * - clocks
      - latency 311 ps at SS, skew 97 ps, port skew 37 ps, clock slew 28 ps
+       (the same in signoff-5)
    * - drc, lvs, routing
      - 0 router violations, 20,677 markers of the rules that stock blocks
        break too, LVS clean on the traced metal

@@ -10,9 +10,9 @@ source $::env(FLOW_SCRIPTS)/cts_pre.tcl
 # A clock gate of the top may clock registers along much of the band: the
 # response skid entries follow the slice pins over some 160 um. The builder
 # centres each gate's own tree on the gate, so such a gate's farthest
-# register came up to 300 ps after the gate, and the builder then delayed
-# the whole tree to balance it (registers 425 to 725 ps at SS on placement
-# parasitics, route-1). Here a gate whose registers span more than
+# register came 266 ps after the gate, and the builder then delayed the
+# whole tree to balance it (registers 260 to 738 ps at SS on placement
+# parasitics, runs/cts-3.rst). Here a gate whose registers span more than
 # LEIE_GATE_SPAN um is copied: its registers are split by x into groups
 # of equal count no wider than that, and each group gets a copy of the gate
 # on the same clock, enable and test enable, placed at the group's centre.

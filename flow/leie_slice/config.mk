@@ -24,8 +24,9 @@ export SYNTH_HIERARCHICAL = 0
 # Size for 56% of cells, taps and macros over the core at sign-off. The
 # routed slice of route-1 had 5,725 um2 of cells and taps (run signoff-1)
 # and 7,876 um2 of SRAM, so the core is (7,876 + 5,725) / 0.56 = 24,288
-# um2. The slice is about 20 um wider than tall so that two slices and the
-# band give a near-square die. The width is a multiple of 0.432 um and the
+# um2. The slice is about 20 um wider than tall, which offsets part of the
+# band's height in the die (355.32 x 419.04 um with the band of route-2,
+# 1.18 times as tall as wide). The width is a multiple of 0.432 um and the
 # height of 4.32 um, which keep tracks, sites and row pairs aligned in
 # mirrored copies. The core stands 0.54 um in, since pdngen turns grid
 # shapes that touch the edge into pins.
