@@ -56,7 +56,8 @@ STAGE_INPUTS_floorplan = flow/scripts/scan_replace.tcl flow/$(1)/macros.tcl flow
 STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl
 STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                          $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
-STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl)
+STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl \
+                         flow/$(1)/grt_pre.tcl flow/$(1)/grt_post.tcl)
 STAGE_INPUTS_route     = flow/closure.mk flow/scripts/route_repair.tcl flow/scripts/vt_swap.tcl \
                          flow/scripts/extract.tcl $(wildcard flow/$(1)/repair.tcl)
 STAGE_INPUTS_final     = flow/closure.mk
@@ -79,6 +80,12 @@ ROUTE_REPAIR ?= 0
 # from the GDS (lvs gds/wires), with and without flops among the swapped
 # cells; the same database written back without swaps passed (route-2).
 VT_SWAP ?= 0
+# The top's detailed route stops after 12 passes. Its first pass took
+# about 50 minutes for 60% of the die on 8 threads (route-2 trial b3), and
+# the slice needed 91 minutes in all for a quarter of the top's wire, so an
+# open-ended run would not end within a working session; what is left
+# after the last pass is reported by the flow and by sign-off.
+ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=12
 
 # Each stage runs ORFS's own steps unconditionally and keeps its database in
 # the level's results folder. Logs stay beside it under logs/.
@@ -100,7 +107,7 @@ $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(FLO
 	$(call orfs,$(1)) do-5_1_grt > $(FLOW_BUILD)/$(1)/grt.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/grt.log; exit 1; }
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb $(FLOW_BUILD)/$(1)/route.stamp
-	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(call orfs,$(1)) $(ROUTE_SETTINGS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/$(1)/route.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/route.log; exit 1; }
 	$(if $(filter 1,$(VT_SWAP)),$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
 	  > $(FLOW_BUILD)/$(1)/vt_swap.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/vt_swap.log; exit 1; })

@@ -71,6 +71,11 @@ export SCAN_CHAINS         = 16
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M7
+# The pin placer packed up to 78 port pins into 10 um of the south edge,
+# some five to a global-route cell where M7 has seven tracks, and global
+# routing kept some 13,000 overflow over the slices after ten extra
+# iterations. Three tracks between pins cap that at 52.
+export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
 # The band's cells take about a fifth of its rows. A lower target density
 # spreads them over the band, so that wires, which limit the band, have
 # room beside them.
@@ -82,13 +87,18 @@ export PLACE_DENSITY        = 0.30
 # Clock gates whose registers span more than LEIE_GATE_SPAN um of the band
 # are copied by place before the tree (cts_pre.tcl). Timing repair at the
 # top is setup only and capped (repair.tcl).
-export PRE_CTS_TCL             = $(LEVEL_DIR)/cts_pre.tcl
-export LEIE_GATE_SPAN          = 40
-export POST_CTS_TCL            = $(LEVEL_DIR)/cts_post.tcl
-export PRE_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/repair.tcl
-export LEIE_MAX_BUFFER_PERCENT = 30
+export PRE_CTS_TCL              = $(LEVEL_DIR)/cts_pre.tcl
+export LEIE_GATE_SPAN           = 40
+# Each slice gets a clock branch of its own from the trunk at the top of
+# the channel, with a repeater every 100 um (cts_post.tcl).
+export LEIE_CLOCK_BRANCH_GROUPS = block
+export LEIE_CLOCK_REPEAT        = 100
+export POST_CTS_TCL             = $(LEVEL_DIR)/cts_post.tcl
+export PRE_GLOBAL_ROUTE_TCL     = $(LEVEL_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/grt_post.tcl
+export LEIE_MAX_BUFFER_PERCENT  = 30
 
 # With every failing endpoint in scope, setup repair after the tree worked
 # through 1,181 endpoints for over 20 minutes at a WNS of -71.6 ps without
 # gain (route-1). The worst tenth is repaired.
-export TNS_END_PERCENT         = 10
+export TNS_END_PERCENT          = 10

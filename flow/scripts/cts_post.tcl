@@ -42,6 +42,17 @@ dict for {group names} $::leie_clock_groups {
   dict set trunks $group [clock_buffer $block $lib_buffer "${group}_clock_trunk" $trunk_x $trunk_y \
     [$clock_port getNet] $root]
 
+  # Groups named in LEIE_CLOCK_BRANCH_GROUPS give each macro a branch
+  # buffer beside the trunk, and a repeater every LEIE_CLOCK_REPEAT um on
+  # the way to it. At the top one trunk net reaching all four slices was
+  # some 400 um of wire, and its far end came 167 ps after the trunk
+  # (route-2 trial b).
+  set branched [expr { $group in [split [expr { [info exists ::env(LEIE_CLOCK_BRANCH_GROUPS)] ? $::env(LEIE_CLOCK_BRANCH_GROUPS) : "" }]] }]
+  if { $branched } {
+    detailed_placement
+    lassign [[dict get $trunks $group] getLocation] start_x start_y
+  }
+
   set index 0
   foreach inst_name $names {
     set inst      [$block findInst $inst_name]
@@ -67,9 +78,23 @@ dict for {group names} $::leie_clock_groups {
     set by [expr { min($by, [$core yMax] - $inset) }]
     set bx [expr { max($bx, [$core xMin] + $inset) }]
     set bx [expr { min($bx, [$core xMax] - $inset) }]
+    set feed $root
+    if { $branched } {
+      set length [expr { (abs($bx - $start_x) + abs($by - $start_y)) / double($dbu) }]
+      set stages [expr { max(1, int(ceil($length / $::env(LEIE_CLOCK_REPEAT)))) }]
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        set fraction [expr { double($stage) / $stages }]
+        set branch [odb::dbNet_create $block "${group}_clock_branch_${index}_$stage"]
+        $branch setSigType CLOCK
+        clock_buffer $block $lib_buffer "${group}_clock_branch_buffer_${index}_$stage" \
+          [expr { round($start_x + $fraction * ($bx - $start_x)) }] \
+          [expr { round($start_y + $fraction * ($by - $start_y)) }] $feed $branch
+        set feed $branch
+      }
+    }
     set net [odb::dbNet_create $block "${group}_clock_$index"]
     $net setSigType CLOCK
-    clock_buffer $block $lib_buffer "${group}_clock_buffer_$index" $bx $by $root $net
+    clock_buffer $block $lib_buffer "${group}_clock_buffer_$index" $bx $by $feed $net
     $pin connect $net
     incr index
   }

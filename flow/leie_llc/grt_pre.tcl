@@ -1,0 +1,65 @@
+# ============================================================================
+# grt_pre.tcl - slice layers blocked for the global router
+# ============================================================================
+
+source $::env(LEVEL_DIR)/repair.tcl
+
+# ----------------------------------------------------------------------------
+# Router settings
+# ----------------------------------------------------------------------------
+# The overflow over the slices fell only from 13,479 to 12,951 between the
+# fifth and tenth extra iteration (route-3 trial), and the crossings that
+# the router leaves on M3 and M5 are moved to M7 after it (grt_post.tcl).
+# The stage stops after five and writes its database with the overflow
+# reported, to be judged before detailed routing. The flow reads these
+# arguments when it calls the router, after this file.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
+# The flow's incremental routes after each repair take the router's
+# defaults, 50 extra iterations with no overflow allowed. The first of them
+# was still iterating after 15 minutes and would then have stopped the
+# stage, so they get one extra iteration and keep the overflow.
+if { [info commands leie_flow_global_route] == "" } {
+  rename global_route leie_flow_global_route
+  proc global_route { args } {
+    if { "-end_incremental" in $args } {
+      lappend args -congestion_iterations 1 -allow_congestion
+    }
+    leie_flow_global_route {*}$args
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slice blockages
+# ----------------------------------------------------------------------------
+# The router's layer assignment put the port and mesh wires that cross a
+# slice on M3 and M5, under the slice's obstruction, and left M7 mostly
+# free (route-2). Routing blockages over each slice's outline, on the layers
+# that its abstract obstructs, make those layers count as full. Blockages of
+# the abstract's own rectangles, which stop about half a micron short of
+# the outline, did not (route-3). The blockages serve the global router
+# only and are removed after it (grt_post.tcl).
+set block [ord::get_db_block]
+set ::leie_slice_blockages {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] != "leie_slice" } {
+    continue
+  }
+  set place [$inst getBBox]
+  set layers {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer != "NULL" && [$layer getType] == "ROUTING" && $layer ni $layers } {
+      lappend layers $layer
+    }
+  }
+  foreach layer $layers {
+    lappend ::leie_slice_blockages [odb::dbObstruction_create $block $layer \
+      [$place xMin] [$place yMin] [$place xMax] [$place yMax]]
+  }
+}
+if { [llength $::leie_slice_blockages] == 0 } {
+  error "grt_pre: no slice obstructions found"
+}
+puts "grt_pre: [llength $::leie_slice_blockages] slice blockages for the global router"

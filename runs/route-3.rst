@@ -1,0 +1,89 @@
+=================================================
+route-3: the top's wires over the slices on M7
+=================================================
+
+The third pass takes the top from its floorplan of route-2 (trial b) to
+detailed routing. The slice is unchanged from route-2 (``596480f``); the
+top reads its views from the routed slice (``6_final``). Timing, power and
+IR drop rest on the fakeram abstracts and are estimates.
+
+1. Global route over the slices
+===============================
+
+In route-2 the global router put the vertical runs of the port and mesh
+wires over a slice on M3 and M5, where the slice's abstract obstructs every
+layer up to M6, and left M7 mostly free. Trials on route-2 trial b's tree
+database (``4_cts``), each global route without extra iterations unless
+stated, gave the following.
+
+.. list-table:: Global route trials on trial b's tree database
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - g1
+     - none
+     - M3 overflow 76,691, M5 127,979, M7 69,591; the guide of
+       ``cl0_rsp_data[5]`` runs on M5 from the pin to y = 152 um
+   * - g2
+     - routing blockages over each slice's outline on M2 to M6
+     - M3 6,706, M5 20,370, M7 247,195; the same guide runs on M7
+   * - h1
+     - blockages of the abstract's own obstruction rectangles, which stop
+       about 0.5 um short of the outline
+     - the guide is back on M5
+   * - g5
+     - g2 with extra iterations
+     - 13,479 after 5, 12,951 after 10; 12,151 of the 13,479 were vertical
+       over the slices, in gcells without capacity
+   * - p1
+     - g2's blockages on the outline, pins at least 3 tracks apart
+     - 13,923 after 5
+   * - p2
+     - as p1, guides written after 5 extra iterations
+     - 165 nets keep guides on M3 or M5 inside a slice (some 18,000 um),
+       against 76,000 um of M7 over the slices
+   * - c1
+     - g2's blockages with the alternative router (``-use_cugr``)
+     - 57,383 overflow by its own count, 20,501 nets with overflow
+
+The router decides a layer for each guide segment from end to end. A wire
+from a pin on the south edge to a register in the band is one segment, and
+where M7 is short at any point of it, the whole segment goes to a lower
+layer, over the slice as well. Blockages make the slices' layers count as
+full, and cut the M3 and M5 runs from 204,670 to 27,076 of overflow, but
+about one wire in five that crosses a slice still lands there.
+
+The top's global route stage now does three things.
+
+- ``flow/leie_llc/grt_pre.tcl`` places routing blockages over each slice's
+  outline on the layers that its abstract obstructs.
+- The router stops after five extra iterations and writes its database
+  with the overflow reported (``-allow_congestion``), since the overflow
+  over the slices barely moves with more.
+- ``flow/leie_llc/grt_post.tcl`` moves the part of every M3 or M5 guide
+  that lies over a slice to M7, with a guide stack at each end down to the
+  layer it came from, and removes the blockages before the database is
+  written, so that the detailed router sees the slices as their abstract
+  gives them. On g1's global route without extra iterations it moved 718
+  guides of 468 nets in 17 seconds, and left 571 horizontal guides over
+  the slices, which it cannot move (no horizontal layer above M6 is for
+  signals).
+
+The pin placer had packed up to 78 port pins into 10 um of the south edge.
+The top's pins are now at least three tracks apart
+(``PLACE_PINS_ARGS``). Trial p1 shows no gain in overflow from it, and it is
+kept because it spreads the crossings over more M7 tracks.
+
+2. Clock branches to the slices
+===============================
+
+The four slices were clocked from one trunk buffer at the top of the
+channel, whose net reached all four slices' pin buffers, some 400 um of
+wire; the far end came 167 ps after the trunk (route-2 trial b). Each slice
+now has a branch buffer of its own beside the trunk, and a repeater every
+100 um on the way to its pin buffer (``LEIE_CLOCK_BRANCH_GROUPS``,
+``LEIE_CLOCK_REPEAT``). The slices' clock pins came at 343.9 ps at the
+latest, against 364.2 ps before; the slice's own tree adds 245.2 ps on
+average in its routed view. The top's registers' mean is 513.8 ps.
