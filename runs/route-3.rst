@@ -87,3 +87,25 @@ now has a branch buffer of its own beside the trunk, and a repeater every
 ``LEIE_CLOCK_REPEAT``). The slices' clock pins came at 343.9 ps at the
 latest, against 364.2 ps before; the slice's own tree adds 245.2 ps on
 average in its routed view. The top's registers' mean is 513.8 ps.
+
+3. The top's run
+================
+
+The top was built from synthesis with the slice's routed views. Its
+floorplan check passes (62 of 62, ``make leie_llc-check``). The stages are
+given in the following table.
+
+.. list-table:: Top stages
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis to placement
+     - floorplan check 62 of 62
+     - 15 min
+   * - clock tree and repair
+     - registers' mean 513.8 ps, latest register 656.0 ps, slices' clock
+       pins 235.7 to 343.9 ps at SS; setup -60.1 ps after the worst tenth
+       was repaired (988 failing endpoints)
+     - 9 min

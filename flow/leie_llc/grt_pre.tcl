@@ -5,6 +5,19 @@
 source $::env(LEVEL_DIR)/repair.tcl
 
 # ----------------------------------------------------------------------------
+# Repair after global routing
+# ----------------------------------------------------------------------------
+# Setup repair on the global routes ran for 630 seconds and left the worst
+# slack at -78.0 ps (route-3), so the stage keeps the slew and capacitance
+# repair only. The platform has no antenna diode (GRT-0246), and the
+# antenna repair, which cannot insert one, cleared the global routes, so
+# that the next parasitics estimate stopped the stage (EST-0005).
+proc repair_timing_helper { args } {
+  puts "grt_pre: timing repair left out after global routing"
+}
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
+# ----------------------------------------------------------------------------
 # Router settings
 # ----------------------------------------------------------------------------
 # The overflow over the slices fell only from 13,479 to 12,951 between the
