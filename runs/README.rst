@@ -149,6 +149,17 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 11,577 after 10 extra iterations
      - not run
      - 148,893 (die)
+   * - ``route-3``
+     - ``1613227``
+     - ``leie_llc``
+     - global route and slew repair; crossings over the slices moved to
+       M7; detailed route started
+     - -111.3 (placement estimate)
+     - -1,534
+     - -175.3 (not repaired)
+     - 13,375 after 5 extra iterations, 12,594 of it over the slices
+     - see ``route-3.rst``
+     - 148,893 (die)
 
 The function runs are given in the following table.
 

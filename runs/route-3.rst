@@ -109,3 +109,35 @@ given in the following table.
        pins 235.7 to 343.9 ps at SS; setup -60.1 ps after the worst tenth
        was repaired (988 failing endpoints)
      - 9 min
+   * - global route and repair
+     - 13,375 overflow in the router's congestion report, 12,594 of it
+       vertical over the slices in gcells without capacity (its per-layer
+       table sums 163,028 over the layers, M7 133,385); 537 nets repaired
+       for slew and capacitance; 106 guides of 103 nets moved to M7 over
+       the slices, 75 horizontal guides over the slices left; setup -111.3
+       ps, hold -175.3 ps on placement parasitics (``make leie_llc-report
+       REPORT_STAGE=5_1_grt``)
+     - 29 min
+
+The global route stage ran three times. In the first, the flow's
+incremental route after the slew repair took the router's defaults of 50
+extra iterations with no overflow allowed, and was still iterating after
+15 minutes; it was stopped, since it would have stopped the stage at its
+end. The incremental routes now get one extra iteration and keep the
+overflow. The second ran all its repairs and stopped at its last
+parasitics estimate::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+A trial on trial b's database showed that the antenna repair, which finds
+no diode to insert, clears the global routes. The top's stage now leaves
+it out, and leaves out the setup repair, which in that run had worked for
+630 seconds with the worst slack still at -78.0 ps. The third run is the
+one in the table.
+
+The top's netlist from global routing, with the slice's routed netlist,
+passes the scan shift (16 chains of 2,344 flops, 37,507 flops in all, 228
+seconds) and the four-state reset simulation (16 control outputs known in
+cycles 0 to 199 after 8 reset cycles). Both are to be run again on the
+routed netlist.
