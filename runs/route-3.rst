@@ -141,3 +141,105 @@ passes the scan shift (16 chains of 2,344 flops, 37,507 flops in all, 228
 seconds) and the four-state reset simulation (16 control outputs known in
 cycles 0 to 199 after 8 reset cycles). Both are to be run again on the
 routed netlist.
+
+4. Detailed route
+=================
+
+The top's detailed route runs on 14 threads, capped at 12 passes
+(``ROUTE_SETTINGS_leie_llc`` in ``flow/flow.mk``). Its first pass took 60
+minutes and ended with 62,236 violations, against 14,993 for the slice's
+first pass. The following table gives them by kind and layer, as the
+router reports them.
+
+.. list-table:: Violations after the first pass
+   :header-rows: 1
+
+   * - Kind
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Vias
+   * - end-of-line keep-out
+     - 9,864
+     - 1,926
+     - 3,278
+     - 1,272
+     - 1,586
+     - 3,798
+     - 
+   * - short
+     - 3,281
+     - 1,432
+     - 2,331
+     - 1,150
+     - 3,257
+     - 1,858
+     - 997
+   * - metal spacing
+     - 947
+     - 2,646
+     - 2,126
+     - 765
+     - 279
+     - 1,466
+     - 
+   * - end of line
+     - 1,968
+     - 554
+     - 637
+     - 233
+     - 65
+     - 821
+     - 
+   * - cut spacing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,386
+   * - recheck
+     - 2,955
+     - 2,348
+     - 1,227
+     - 482
+     - 199
+     - 47
+     - 29 (M1)
+
+The router's wire after the first pass is 1,513,455 um, 152,583 um of it
+on M7.
+
+5. Findings for the next pass
+=============================
+
+.. list-table:: Findings
+   :header-rows: 1
+
+   * - Finding
+     - Change
+   * - the global router still leaves 12,594 of overflow over the slices,
+       and one wire in five that crosses a slice on M3 or M5 until
+       ``grt_post.tcl`` moves it
+     - the crossings as wires of their own before global routing: each
+       port pin's M7 run over its slice is fixed by the floorplan, so it
+       can be drawn there and left out of the router's problem
+   * - the top's registers come at 514 ps on average and the latest at
+       656 ps, with delay buffers that the tree builder adds to balance
+       the gated subtrees
+     - a trunk of the top's own along the band, with the clock gates at
+       its taps, in place of the builder's tree above the gates
+   * - the north slices' clock pins come 108 ps after the south ones
+       (343.9 against 235.7 ps), the length of the band
+     - the slices' branches start at the band's middle rather than at the
+       channel's top
+   * - hold is not repaired at the top (-175.3 ps on placement
+       parasitics)
+     - hold repair once the registers and the slices are balanced
+   * - the detailed route's first pass took 60 minutes with 62,236
+       violations
+     - less wire in the band's centre, and the crossings drawn first
