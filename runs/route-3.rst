@@ -85,8 +85,9 @@ wire; the far end came 167 ps after the trunk (route-2 trial b). Each slice
 now has a branch buffer of its own beside the trunk, and a repeater every
 100 um on the way to its pin buffer (``LEIE_CLOCK_BRANCH_GROUPS``,
 ``LEIE_CLOCK_REPEAT``). The slices' clock pins came at 343.9 ps at the
-latest, against 364.2 ps before; the slice's own tree adds 245.2 ps on
-average in its routed view. The top's registers' mean is 513.8 ps.
+latest, against 364.4 ps in trial b; the midpoint of the shortest and
+longest clock paths in the slice's routed view is 245.2 ps. The top's
+registers' mean is 513.8 ps.
 
 3. The top's run
 ================
