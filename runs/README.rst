@@ -153,12 +153,12 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - ``1613227``
      - ``leie_llc``
      - global route and slew repair; crossings over the slices moved to
-       M7; detailed route started
+       M7; detailed route running (two of 12 passes at landing)
      - -111.3 (placement estimate)
      - -1,534
      - -175.3 (not repaired)
      - 13,375 after 5 extra iterations, 12,594 of it over the slices
-     - see ``route-3.rst``
+     - 11,447 router violations after two passes
      - 148,893 (die)
 
 The function runs are given in the following table.

@@ -213,7 +213,10 @@ router reports them.
      - 29 (M1)
 
 The router's wire after the first pass is 1,513,455 um, 152,583 um of it
-on M7.
+on M7. The second pass took 87 minutes and left 11,447 violations
+(slice: 2,577 after 32 minutes). At landing the third pass was running;
+the slice's passes after its second took 17, 10 and then a few minutes
+each.
 
 5. Findings for the next pass
 =============================
