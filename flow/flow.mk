@@ -80,11 +80,11 @@ ROUTE_REPAIR ?= 0
 # from the GDS (lvs gds/wires), with and without flops among the swapped
 # cells; the same database written back without swaps passed (route-2).
 VT_SWAP ?= 0
-# The top's detailed route stops after 12 passes. Its first pass took
-# about 50 minutes for 60% of the die on 8 threads (route-2 trial b3), and
-# the slice needed 91 minutes in all for a quarter of the top's wire, so an
-# open-ended run would not end within a working session; what is left
-# after the last pass is reported by the flow and by sign-off.
+# The top's detailed route stops after 12 passes. Its first two passes
+# took 60 and 87 minutes on 14 threads (route-3), and the slice needed 91
+# minutes in all for a quarter of the top's wire, so an open-ended run
+# would not end within a working session. What is left after the last
+# pass is reported by the flow and by sign-off.
 ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=12
 
 # Each stage runs ORFS's own steps unconditionally and keeps its database in

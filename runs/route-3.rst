@@ -38,7 +38,8 @@ stated, gave the following.
      - 13,479 after 5, 12,951 after 10; 12,151 of the 13,479 were vertical
        over the slices, in gcells without capacity
    * - p1
-     - g2's blockages on the outline, pins at least 3 tracks apart
+     - blockages on the outline on M1 to M6 (``grt_pre.tcl``), pins at
+       least 3 tracks apart
      - 13,923 after 5
    * - p2
      - as p1, guides written after 5 extra iterations
@@ -48,12 +49,13 @@ stated, gave the following.
      - g2's blockages with the alternative router (``-use_cugr``)
      - 57,383 overflow by its own count, 20,501 nets with overflow
 
-The router decides a layer for each guide segment from end to end. A wire
-from a pin on the south edge to a register in the band is one segment, and
-where M7 is short at any point of it, the whole segment goes to a lower
-layer, over the slice as well. Blockages make the slices' layers count as
-full, and cut the M3 and M5 runs from 204,670 to 27,076 of overflow, but
-about one wire in five that crosses a slice still lands there.
+The guides show each crossing as one segment on one layer from the die
+edge into the band. The likely cause, which was not traced in the
+router's code, is that the layer of such a segment is chosen for its whole
+length, so that where M7 is short at any point the whole segment goes
+lower, over the slice as well. Blockages make the slices' layers count as
+full and cut the M3 and M5 overflow from 204,670 to 27,076, but about a
+fifth of the guide length over the slices stays on M3 and M5 (p2).
 
 The top's global route stage now does three things.
 
@@ -66,8 +68,9 @@ The top's global route stage now does three things.
   that lies over a slice to M7, with a guide stack at each end down to the
   layer it came from, and removes the blockages before the database is
   written, so that the detailed router sees the slices as their abstract
-  gives them. On g1's global route without extra iterations it moved 718
-  guides of 468 nets in 17 seconds, and left 571 horizontal guides over
+  gives them. On a global route of trial b's database with these
+  blockages and no extra iterations it moved 718 guides of 468 nets in 17
+  seconds, and left 571 horizontal guides over
   the slices, which it cannot move (no horizontal layer above M6 is for
   signals).
 
@@ -81,13 +84,16 @@ kept because it spreads the crossings over more M7 tracks.
 
 The four slices were clocked from one trunk buffer at the top of the
 channel, whose net reached all four slices' pin buffers, some 400 um of
-wire; the far end came 167 ps after the trunk (route-2 trial b). Each slice
+wire by a Steiner estimate. In a timing report on trial b's tree database
+the far end came 167 ps after the trunk. Each slice
 now has a branch buffer of its own beside the trunk, and a repeater every
 100 um on the way to its pin buffer (``LEIE_CLOCK_BRANCH_GROUPS``,
 ``LEIE_CLOCK_REPEAT``). The slices' clock pins came at 343.9 ps at the
 latest, against 364.4 ps in trial b; the midpoint of the shortest and
 longest clock paths in the slice's routed view is 245.2 ps. The top's
-registers' mean is 513.8 ps.
+registers' mean is 513.8 ps. These figures are the midpoints of the rise
+and fall arrivals at SS on placement parasitics, taken on the tree
+database with the sign-off command's own SDC helper (``clock_arrival``).
 
 3. The top's run
 ================
@@ -106,8 +112,8 @@ given in the following table.
      - floorplan check 62 of 62
      - 15 min
    * - clock tree and repair
-     - registers' mean 513.8 ps, latest register 656.0 ps, slices' clock
-       pins 235.7 to 343.9 ps at SS; setup -60.1 ps after the worst tenth
+     - registers 420.3 to 620.2 ps, mean 513.8 ps, slices' clock pins
+       253.5 ps (south) to 343.9 ps (north) at SS; setup -60.1 ps after the worst tenth
        was repaired (988 failing endpoints)
      - 9 min
    * - global route and repair
@@ -227,18 +233,18 @@ each.
    * - Finding
      - Change
    * - the global router still leaves 12,594 of overflow over the slices,
-       and one wire in five that crosses a slice on M3 or M5 until
-       ``grt_post.tcl`` moves it
+       and about a fifth of the guide length over the slices on M3 or M5
+       until ``grt_post.tcl`` moves it
      - the crossings as wires of their own before global routing: each
        port pin's M7 run over its slice is fixed by the floorplan, so it
        can be drawn there and left out of the router's problem
    * - the top's registers come at 514 ps on average and the latest at
-       656 ps, with delay buffers that the tree builder adds to balance
+       620 ps, with delay buffers that the tree builder adds to balance
        the gated subtrees
      - a trunk of the top's own along the band, with the clock gates at
        its taps, in place of the builder's tree above the gates
-   * - the north slices' clock pins come 108 ps after the south ones
-       (343.9 against 235.7 ps), the length of the band
+   * - the north slices' clock pins come 90 ps after the south ones
+       (343.9 against 253.5 ps), the height of the band
      - the slices' branches start at the band's middle rather than at the
        channel's top
    * - hold is not repaired at the top (-175.3 ps on placement

@@ -72,9 +72,9 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M7
 # The pin placer packed up to 78 port pins into 10 um of the south edge,
-# some five to a global-route cell where M7 has seven tracks, and global
-# routing kept some 13,000 overflow over the slices after ten extra
-# iterations. Three tracks between pins cap that at 52.
+# up to five to a global-route cell. Three tracks between pins cap that at
+# 52, which spreads the crossings over more M7 tracks; it did not lower
+# the global-route overflow (route-3 trial).
 export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
 # The band's cells take about a fifth of its rows. A lower target density
 # spreads them over the band, so that wires, which limit the band, have

@@ -9,9 +9,9 @@ set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# A guide of the global router runs on one layer from end to end, and its
-# layer assignment still put about one wire in five that crosses a slice
-# on M3 or M5, where the slice's obstruction leaves no track (route-3
+# A guide of the global router runs on one layer from end to end, and with
+# the blockages it still left about a fifth of its guide length over the
+# slices on M3 or M5, where the slice's obstruction leaves no track (route-3
 # trial: 165 nets after five extra iterations). The part of such a guide
 # over a slice is moved to M7 here, with a via stack at each end, so that
 # the detailed router starts from a route that exists.
