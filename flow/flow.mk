@@ -80,12 +80,14 @@ ROUTE_REPAIR ?= 0
 # from the GDS (lvs gds/wires), with and without flops among the swapped
 # cells; the same database written back without swaps passed (route-2).
 VT_SWAP ?= 0
-# The top's detailed route stops after 12 passes. Its first two passes
-# took 60 and 87 minutes on 14 threads (route-3), and the slice needed 91
-# minutes in all for a quarter of the top's wire, so an open-ended run
-# would not end within a working session. What is left after the last
-# pass is reported by the flow and by sign-off.
-ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=12
+# The top's detailed route stops after 3 passes. Its first two passes
+# took 60 and 87 minutes on 14 threads and left 62,236 and 11,447
+# violations, and its third stood at about 9,400 at 60% after 43 minutes
+# (route-3): later passes gain little while the crossings over the slices
+# stay as they are, and a run of 12 passes would not end, with the final
+# stage and sign-off after it, within a working session. What is left
+# after the last pass is reported by the flow and by sign-off.
+ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=3
 
 # Each stage runs ORFS's own steps unconditionally and keeps its database in
 # the level's results folder. Logs stay beside it under logs/.
