@@ -48,9 +48,13 @@ start=$SECONDS
 # The kit's Verilog models only the RVT flavour, so every cell is mapped onto
 # its RVT twin, which has the same function. Flops go onto the delayed
 # wrappers of flop_delay.v.
+# Each copy is numbered, since both levels' final netlists have the same
+# file name in folders of the same name.
 sources=()
+index=0
 for file in "${netlists[@]}"; do
-  copy="$work/$(basename "$(dirname "$file")")_$(basename "$file")"
+  index=$((index + 1))
+  copy="$work/netlist_${index}_$(basename "$file")"
   sed -E -e 's/\b(SDFHx[1-4])_ASAP7_75t_(R|L|SL)\b/\1_delayed/g' \
          -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$file" > "$copy" || fail "cannot write $copy"
   sources+=("$copy")
