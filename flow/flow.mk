@@ -80,13 +80,14 @@ ROUTE_REPAIR ?= 0
 # from the GDS (lvs gds/wires), with and without flops among the swapped
 # cells; the same database written back without swaps passed (route-2).
 VT_SWAP ?= 0
-# The top's detailed route stops after 3 passes. Its first two passes
-# took 60 and 87 minutes on 14 threads and left 62,236 and 11,447
-# violations, and its third stood at about 9,400 at 60% after 43 minutes
-# (route-3): later passes gain little while the crossings over the slices
-# stay as they are, and a run of 12 passes would not end, with the final
-# stage and sign-off after it, within a working session. What is left
-# after the last pass is reported by the flow and by sign-off.
+# The top's detailed route stops after its fourth pass (the router counts
+# its passes from 0, and 3 is the last one run). Its first three passes
+# took 54, 77 and 54 minutes on 14 threads and left 62,236, 11,447 and
+# 8,649 violations (route-3, route-4): later passes gain little while the
+# crossings over the slices stay as they are, and a run of 12 passes would
+# not end, with the final stage and sign-off after it, within a working
+# session. What is left after the last pass is reported by the flow and
+# by sign-off.
 ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=3
 
 # Each stage runs ORFS's own steps unconditionally and keeps its database in
