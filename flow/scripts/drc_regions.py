@@ -5,10 +5,12 @@
 # Reads the router's report (5_route_drc.rpt) and counts its violations by
 # layer in each region: over a macro outline named with --box, within 2 um
 # of that outline's edge, in the band between --band's two heights, or
-# elsewhere. A report that holds no violation line, or a line that is not
+# elsewhere. It is a diagnosis of the router's own report for the run
+# records and judges nothing; sign-off's routing, drc and lvs checks judge
+# the layout. A report that holds no violation line, or a line that is not
 # understood, stops the script with an error.
 #
-#   scripts/drc_regions.py REPORT --band Y0 Y1 --box NAME X0 Y0 X1 Y1 ...
+#   flow/scripts/drc_regions.py REPORT --band Y0 Y1 --box NAME X0 Y0 X1 Y1 ...
 import argparse
 import collections
 import re
