@@ -160,6 +160,18 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 13,375 after 5 extra iterations, 12,594 of it over the slices
      - 11,447 router violations after two passes
      - 148,893 (die)
+   * - ``route-4``
+     - ``0b9e548``
+     - ``leie_llc``
+     - detailed route (four passes), final stage, GDS; sign-off run
+       ``signoff-6``
+     - -235 (SS, sign-off)
+     - -60,900 (SS, sign-off)
+     - -210 (SS, sign-off; not repaired)
+     - 13,375 after 5 extra iterations (route-3's global route)
+     - 1,376 router violations after four passes; 67 DRC markers, 104
+       LVS shorts
+     - 148,893 (die)
 
 The function runs are given in the following table.
 
