@@ -114,10 +114,11 @@ nothing to judge.
    * - electrical
      - 426 pins over the 320 ps slew limit at SS, worst 689 ps on the
        input of a repair buffer ``wire24024``
-     - long band wires that were buffered for slew at global route, then
-       routed longer
+     - not traced; the worst are buffers that the slew repair put on long
+       wires at global route
    * - routing
-     - 30 of 34 rule items fail, with the router's 1,376 violations
+     - 30 of 34 items fail (29 rule items and 260 shorts), with the
+       router's 1,376 violations
      - section 1
    * - lvs
      - 104 shorts
