@@ -81,13 +81,13 @@ ROUTE_REPAIR ?= 0
 # cells; the same database written back without swaps passed (route-2).
 VT_SWAP ?= 0
 # The top's detailed route stops after its fourth pass (the router counts
-# its passes from 0, and 3 is the last one run). Its first three passes
-# took 54, 77 and 54 minutes on 14 threads and left 62,236, 11,447 and
-# 8,649 violations (route-3, route-4): later passes gain little while the
-# crossings over the slices stay as they are, and a run of 12 passes would
-# not end, with the final stage and sign-off after it, within a working
-# session. What is left after the last pass is reported by the flow and
-# by sign-off.
+# its passes from 0, and 3 is the last one run). In route-4 its passes
+# took 54, 77, 54 and 30 minutes on 14 threads and left 62,236, 11,447,
+# 8,649 and 1,376 violations. The cap was set before the fourth pass was
+# seen: that pass removed 84% of what was left, so a longer run would
+# likely leave fewer, at the cost of the session's time for the final
+# stage and sign-off. What is left after the last pass is reported by the
+# flow and by sign-off.
 ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=3
 
 # Each stage runs ORFS's own steps unconditionally and keeps its database in

@@ -64,8 +64,9 @@ slice_2 0.432 267.84 168.048 414.72 --box slice_3 177.768 267.84 345.384
 
 Over the slices, 493 violations (36%) are on M6, M7 and V6, most of them
 shorts and cut spacing against VDD and VSS: the port and mesh crossings
-come down from M7 to M6 over the slices, where the top's grid has its M6
-and M7 straps and their vias (sign-off lists ``cl0_req_addr[23]`` against
+come down from M7 to M6 over the slices and meet supply shapes there,
+whether the top's straps and vias or the slices' own was not traced
+(sign-off lists ``cl0_req_addr[23]`` against
 VDD at x = 46.84 um every 51.84 um up slice 0). Slices 0 and 1 carry ports
 0 and 1, slice 3 the mesh; slice 2 has none. In the band, 761 are of the
 kinds that the later passes remove (end-of-line keep-out, shorts and
@@ -126,8 +127,8 @@ nothing to judge.
    * - ir
      - 2.06% on VDD and 2.17% on VSS against 1.6%, inside slices 0 and 2
        at (84.24, 78.48) and (84.24, 340.17)
-     - the slices' own grid under the top's bump model; the slice alone
-       reads 0.52% (signoff-5)
+     - not traced; the worst points are inside the slices, and the slice
+       alone reads 0.52% (signoff-5)
    * - structure
      - 7 constant outputs, 15 unread inputs
      - header fields of the flit that the Leie-LLC Interface Specification,
@@ -201,20 +202,24 @@ shift through every chain beside them.
 5. The top's clock tree
 =======================
 
-A report of each register's clock arrival at SS, grouped by the clock gate
-above it, on the tree database (``4_cts``, placement parasitics), shows
-where the top's spread comes from: the clock pins of the 207 clock gates
+A trial report of each register's clock arrival at SS, grouped by the
+clock gate above it, on the tree database (``4_cts``, placement
+parasitics; its script was a trial and is not kept in the repository),
+shows where the top's spread comes from: the clock pins of the 207 clock gates
 are reached at 297.6 to 497.0 ps, each gate's own tree adds two buffer
 levels (some 100 ps), and the 594 registers without a gate are reached
 through 13 buffers at 477.0 to 614.4 ps. The tree builder takes the
 gates as macro sinks, clusters them in groups of up to four over as much
-as 335 um, and delays the ungated registers to balance them. Hold then
-fails on 5,000 and more endpoints, mostly inside one unit (962 in the
-response crossbar, 940 in the mesh receiver, 506 in the mesh transmitter),
-and the worst are scan inputs between neighbours of one chain.
+as 335 um, and delays the ungated registers to balance them. A trial hold report on the global route database (FF, the first 5,000
+failing endpoints, script not kept) found most of them inside one unit
+(962 in the response crossbar, 940 in the mesh receiver, 506 in the mesh
+transmitter), the worst on scan inputs between neighbours of one chain;
+sign-off counts 2,251 to 3,856 failing endpoints a corner (section 3).
 
 Three trials on the top's placed database (one thread each, beside the
-detailed route) changed the tree builder's input:
+detailed route, in trial folders; t2's gate copying was a trial copy of
+``flow/leie_llc/cts_pre.tcl`` that is not kept) changed the tree
+builder's input:
 
 .. list-table:: Clock tree trials (registers' arrival at SS, placement parasitics)
    :header-rows: 1
@@ -261,8 +266,8 @@ to be the top's own (section 6).
    * - the detailed route's fourth pass removed 84% of what was left
      - at least six passes; the first three take about three hours, so the
        top's route starts first in a session
-   * - 493 violations over the slices, on M6, M7 and V6 against the
-       top's grid
+   * - 493 violations over the slices, on M6, M7 and V6 against VDD
+       and VSS
      - the crossings drawn on M7 before global routing, on tracks clear of
        the top's M7 straps and with no M6 over a slice
    * - the top's gates are reached over 200 ps apart, and the ungated
