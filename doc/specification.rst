@@ -819,7 +819,7 @@ Each level has its own grid as given in the following table.
 |                | straps on M7, M8 and M9                  |                                              |
 +----------------+------------------------------------------+----------------------------------------------+
 
-The block is fed from the chip's bump array. The bumps of each rail lie on a 40 um grid, staggered by 20 um in both directions against the other rail, and each bump is modelled as the source points on the M9 straps under its 16 um pad. On the trial outline of section 11.1 this gives about 70 bumps per rail.
+The block is fed from the chip's bump array. The bumps of each rail lie on a 40 um grid, staggered by 20 um in both directions against the other rail, with the first VDD bump at (20, 20) um from the die's corner. Each bump is modelled as the source points on the M9 straps under its 16 um pad, and the M9 straps are placed so that two straps of the rail lie under every pad. On the final die of 355.32 x 419.04 um this gives 90 VDD and 80 VSS bumps.
 
 The static drop limit of 2% per rail is shared between the levels, because their drops add. The top is allowed 1.6% and a slice 0.4%. For drop analysis the macros draw the power given in the following table, and the logic draws the power of the workload run's activity.
 

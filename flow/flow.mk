@@ -213,3 +213,16 @@ leie_slice-image leie_llc-image: %-image:
 	  openroad -no_init -no_splash -exit -threads 1 flow/scripts/layout_image.tcl > $(FLOW_BUILD)/$*/image.log 2>&1
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/$*/$(REPORT_STAGE).boxes $(FLOW_BUILD)/$*/$*_$(REPORT_STAGE).png
 	@echo "$(FLOW_BUILD)/$*/$*_$(REPORT_STAGE).png"
+
+# ----------------------------------------------------------------------------
+# Bump sources for sign-off
+# ----------------------------------------------------------------------------
+# The top's sign-off feeds each rail at its bumps. The points sit on the M9
+# straps of the top's floorplan, so the table is written again whenever the
+# grid changes, and committed with the configuration.
+.PHONY: bump-sources
+bump-sources: $(call flow_results,leie_llc)/2_floorplan.odb
+	BUMP_ODB=$< BUMP_CONFIG=signoff/leie_llc.toml \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/bump_sources.tcl > $(FLOW_BUILD)/leie_llc/bump_sources.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/leie_llc/bump_sources.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/leie_llc/bump_sources.log
