@@ -53,7 +53,7 @@ FLOW_LEVEL_FILES = $(FLOW_COMMON) flow/$(1)/config.mk flow/scripts/set_rc.tcl
 STAGE_INPUTS_synth     = $(RTL_FILES_$(1)) $(wildcard constraints/$(1).*.sdc)
 STAGE_INPUTS_floorplan = flow/scripts/scan_replace.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
                          $(wildcard flow/$(1)/fastroute.tcl)
-STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl
+STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/port_registers.tcl flow/$(1)/scan_order.tcl)
 STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                          $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/clock_tree.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
 STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl \

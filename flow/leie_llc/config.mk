@@ -68,18 +68,26 @@ export SCAN_CHAINS         = 16
 # Placement
 # ----------------------------------------------------------------------------
 # Pins over a slice can only be on M7, above its own layers.
-export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
-export IO_PLACER_H          = M4 M6
-export IO_PLACER_V          = M7
+export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
+# Each top chain starts at its slice, as the RTL's scan inputs do
+# (scan_order.tcl, after the shared stitching).
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_order.tcl
+export IO_PLACER_H                   = M4 M6
+export IO_PLACER_V                   = M7
 # The pin placer packed up to 78 port pins into 10 um of the south edge,
 # up to five to a global-route cell. Three tracks between pins cap that at
 # 52, which spreads the crossings over more M7 tracks; it did not lower
 # the global-route overflow (route-3 trial).
-export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
+export PLACE_PINS_ARGS               = -min_distance 3 -min_distance_in_tracks
 # The band's cells take about a fifth of its rows. A lower target density
 # spreads them over the band, so that wires, which limit the band, have
 # room beside them.
-export PLACE_DENSITY        = 0.30
+export PLACE_DENSITY                 = 0.30
+# The registers behind the south and north pins are moved to the band's
+# edge below their pins before resizing, 3 um inside it
+# (port_registers.tcl).
+export PRE_RESIZE_TCL                = $(LEVEL_DIR)/port_registers.tcl
+export LEIE_PORT_REGISTER_INSET      = 3
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -103,6 +111,13 @@ export LEIE_LEAF_BUFFER         = BUFx4_ASAP7_75t_L
 # cts_pre.tcl names both groups.
 export LEIE_CLOCK_BRANCH_GROUPS = block
 export LEIE_CLOCK_REPEAT        = 100
+# The trunk's delay buffers bring the top's registers to the slices' mean
+# plus this lead, both on the estimate (clock_tree.tcl). In route-5's
+# extraction the top's registers came some 50 ps later against the slices'
+# than the estimate gave (at SS, flat: top port registers at 548 to 620
+# ps, the slices' at 510 to 545 ps), so the lead here is 50 ps below the
+# 20 ps of closure.mk.
+export LEIE_CLOCK_LEAD          = -30
 export POST_CTS_TCL             = $(LEVEL_DIR)/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL     = $(LEVEL_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/grt_post.tcl

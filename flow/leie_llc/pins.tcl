@@ -33,8 +33,27 @@ set port0_low  [expr { $channel_west - 110 }]
 set port0_high [expr { $channel_west - 1 }]
 set port1_low  [expr { $channel_east + 1 }]
 set port1_high [expr { $channel_east + 110 }]
-set_io_pin_constraint -region bottom:$port0_low-$port0_high -pin_names [get_ports {cl0_*}]
-set_io_pin_constraint -region bottom:$port1_low-$port1_high -pin_names [get_ports {cl1_*}]
+set handshake {rsp_valid rsp_ready}
+proc port_pins { prefix handshake } {
+  lmap port [get_ports ${prefix}*] {
+    if { [string range [get_full_name $port] [string length $prefix] end] in $handshake } {
+      continue
+    }
+    set port
+  }
+}
+set_io_pin_constraint -region bottom:$port0_low-$port0_high -pin_names [port_pins cl0_ $handshake]
+set_io_pin_constraint -region bottom:$port1_low-$port1_high -pin_names [port_pins cl1_ $handshake]
+
+# response handshake
+# rsp_ready steps the response crossbar's skid counters in the cycle that it
+# arrives, and the crossbar sits at the band's middle. From a pin 50 um
+# east of the channel it missed setup by 345 ps (route-5), so both
+# handshake pins of each port stand beside the channel.
+set_io_pin_constraint -region bottom:[expr { $channel_west - 6 }]-$port0_high \
+  -pin_names [get_ports {cl0_rsp_valid cl0_rsp_ready}]
+set_io_pin_constraint -region bottom:$port1_low-[expr { $channel_east + 6 }] \
+  -pin_names [get_ports {cl1_rsp_valid cl1_rsp_ready}]
 
 # reset, strap and scan
 # In the mouth of the centre channel.

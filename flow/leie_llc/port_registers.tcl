@@ -1,0 +1,170 @@
+# ============================================================================
+# port_registers.tcl - port registers moved to the band edge below their pins
+# ============================================================================
+
+# The pins of ports 0 and 1 and of the mesh link reach the band over a
+# slice, where no cell can stand, so each crossing costs some 190 ps (inputs)
+# to 290 ps (outputs) at SS before the band. The global placer then put
+# the registers behind them where the rest of their unit pulled: port 1's
+# request queue some 150 um west of its pins, and the mesh link's output
+# flit registers at the band's middle (route-5). Each register fed by an
+# input pin, or driving an output pin, through buffers and inverters only,
+# is moved here to the band's edge below its pin, beside the pin's own
+# buffer. Resizing and detailed placement then legalize them.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Band edges
+# ----------------------------------------------------------------------------
+set band_bottom {}
+set band_top    {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { $band_bottom == "" || [$box yMin] < $band_bottom } {
+    set band_bottom [$box yMin]
+  }
+  if { $band_top == "" || [$box yMax] > $band_top } {
+    set band_top [$box yMax]
+  }
+}
+set core   [$block getCoreArea]
+set x_low  [expr { [$core xMin] + 2 * $dbu }]
+set x_high [expr { [$core xMax] - 2 * $dbu }]
+set inset  [expr { int($::env(LEIE_PORT_REGISTER_INSET) * $dbu) }]
+
+# ----------------------------------------------------------------------------
+# Registers behind each pin
+# ----------------------------------------------------------------------------
+proc single_input { inst } {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr inputs
+    }
+  }
+  expr { $inputs == 1 && ![[$inst getMaster] isSequential] }
+}
+
+# Registers reached from net through at most depth buffers or inverters,
+# each with the cells passed on the way.
+proc registers_after { net depth } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isSequential] } {
+      if { [[$iterm getMTerm] getName] == "D" } {
+        lappend found $inst
+      }
+    } elseif { $depth > 0 && [single_input $inst] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend found $inst {*}[registers_after [$output getNet] [expr { $depth - 1 }]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc register_before { net depth } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isSequential] } {
+      return [list $inst]
+    }
+    if { $depth > 0 && [single_input $inst] } {
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          set chain [register_before [$input getNet] [expr { $depth - 1 }]]
+          if { [llength $chain] > 0 } {
+            return [concat [list $inst] $chain]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+# The cell on the pin's net, any inverter and the registers go to the pin's
+# x, inset into the band. Buffers between them are removed, since resizing
+# buffers the new nets afresh. A cell shared by the pins of several
+# registers stays where the placer put it.
+set moves {}
+set owners {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![regexp {^(cl0_|cl1_|mesh_)} $name] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set pin [lindex [$bterm getBPins] 0]
+  if { $net == "NULL" || $pin == "" } {
+    continue
+  }
+  set box [$pin getBBox]
+  set x [expr { max($x_low, min($x_high, ([$box xMin] + [$box xMax]) / 2)) }]
+  if { [$box yMin] < $band_bottom } {
+    set y [expr { $band_bottom + $inset }]
+  } else {
+    set y [expr { $band_top - $inset }]
+  }
+  if { [$bterm getIoType] == "INPUT" } {
+    set cells [registers_after $net 3]
+  } else {
+    set cells [register_before $net 3]
+  }
+  if { [llength $cells] == 0 || (![[[lindex $cells end] getMaster] isSequential]
+                                  && ![[[lindex $cells 0] getMaster] isSequential]) } {
+    continue
+  }
+  set first 1
+  foreach inst $cells {
+    dict lappend owners [$inst getName] $name
+    set role move
+    if { !$first && ![[$inst getMaster] isSequential] && [string match BUF* [[$inst getMaster] getName]] } {
+      set role remove
+    }
+    dict set moves [$inst getName] [list $inst $x $y $role]
+    set first [expr { [[$inst getMaster] isSequential] }]
+  }
+}
+
+set moved 0
+set registers 0
+set removed {}
+dict for {inst_name move} $moves {
+  if { [llength [lsort -unique [dict get $owners $inst_name]]] > 1 } {
+    continue
+  }
+  lassign $move inst x y role
+  if { $role == "remove" } {
+    lappend removed $inst_name
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  incr moved
+  if { [$master isSequential] } {
+    incr registers
+  }
+}
+if { $registers == 0 } {
+  error "port_registers: no register found behind the south and north pins"
+}
+# remove_buffers without an argument takes every buffer of the design.
+if { [llength $removed] > 0 } {
+  remove_buffers {*}$removed
+}
+puts "port_registers: $moved cells moved to the band's edge below their pins, $registers of them registers; [llength $removed] buffers between them removed"
