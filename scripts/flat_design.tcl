@@ -66,15 +66,20 @@ set_propagated_clock [all_clocks]
 # CLK to GCLK, so the registers behind the gate lose their clock. The pin
 # is made unknown instead, and the gate passes the clock as the cell does.
 # The SDC's mean arrival has been taken by then over the ungated registers
-# alone, which moves the shift budgets by far less than their margin.
+# alone, which moves the shift budgets by far less than their margin. The
+# pins are released in one call: one call per gate propagated the constants
+# afresh each time, and the shift sessions ran past their 30 minutes.
 suppress_msg 1521
-set released 0
+set held {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set enable [get_pins -of_objects $gate -filter "name == SE"]
   if { [sta::pin_sim_logic_value $enable] == 1 } {
-    set_logic_dc $enable
-    incr released
+    lappend held $enable
   }
+}
+set released [llength $held]
+if { $released > 0 } {
+  set_logic_dc $held
 }
 
 # A port load set after the SPEF is timed wrongly until the SPEF is read
