@@ -25,6 +25,8 @@
 #   trunk   From the clock port's net at the first row on the way to the
 #           H-tree's root, with a repeater every LEIE_CLOCK_REPEAT um.
 #   balance The taps, then the leaves, are sized to their kind's median.
+#   padding Leaves still early at their smallest size get buffers
+#           (LEIE_LEAF_PAD) between them and their registers.
 #   slices  Each slice gets a branch from the port's net, padded to the
 #           latest, and the trunk gets delay buffers until the registers
 #           come LEIE_CLOCK_LEAD ps after the slices' own mean.
@@ -453,6 +455,62 @@ balance leaf [lmap leaf $leaves { [lindex $leaf 2] getInst }] $::env(LEIE_LEAF_T
 sta::worst_slack_cmd max
 set arrivals [lsort -real [lmap leaf $leaves { output_arrival [[lindex $leaf 2] getInst] }]]
 puts [format "clock_tree: leaves at %.1f to %.1f ps after sizing" [lindex $arrivals 0] [lindex $arrivals end]]
+
+# ----------------------------------------------------------------------------
+# Leaf padding
+# ----------------------------------------------------------------------------
+# A gate copy or leaf buffer with one or two registers is early even at the
+# smallest size of its ladder. After route-6's tree stage the gate copies
+# and leaf buffers came at 364 to 456 ps, and 168 of 1,494 more than 15 ps
+# before their median, most of them ICGx1 copies with one register
+# (placement parasitics). Each such leaf gets a padding buffer between it
+# and its registers, one a round, until it is within LEIE_LEAF_TOLERANCE ps
+# of the leaves' median. On route-6's placement this took the global route
+# estimate from -156.9 to -96.4 ps of setup slack (trial, runs/route-6.rst).
+set pad_master [tree_master $::env(LEIE_LEAF_PAD)]
+set drivers [dict create]
+foreach leaf $leaves {
+  set inst [[lindex $leaf 2] getInst]
+  set kind [expr { [string match ICG* [[$inst getMaster] getName]] ? "gate" : "leaf" }]
+  if { [lsearch [dict get $::leie_ladders $kind] [$inst getMaster]] == 0 } {
+    dict set drivers [$inst getName] $inst
+  }
+}
+set pads 0
+for { set round 0 } { $round < 4 } { incr round } {
+  sta::worst_slack_cmd max
+  set median [lindex [lsort -real [lmap leaf $leaves { output_arrival [[lindex $leaf 2] getInst] }]] [expr { [llength $leaves] / 2 }]]
+  set padded 0
+  dict for {name driver} $drivers {
+    if { [output_arrival $driver] >= $median - $::env(LEIE_LEAF_TOLERANCE) } {
+      continue
+    }
+    set output [$driver findITerm [expr { [string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y" }]]
+    set net    [$output getNet]
+    lassign [$driver getLocation] x y
+    set pad    [new_cell $block $pad_master "${name}_pad$round" $x $y]
+    set padnet [new_clock_net $block "[$net getName]_pad$round"]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $padnet
+      }
+    }
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $padnet
+    dict set drivers $name $pad
+    incr padded
+  }
+  if { $padded == 0 } {
+    break
+  }
+  incr pads $padded
+  estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+set arrivals [lsort -real [dict values [dict map {name driver} $drivers { output_arrival $driver }]]]
+puts [format "clock_tree: %d padding buffers on %d leaves at the smallest size, now at %.1f to %.1f ps (median %.1f ps)" \
+  $pads [dict size $drivers] [lindex $arrivals 0] [lindex $arrivals end] $median]
 
 # ----------------------------------------------------------------------------
 # Slice branches

@@ -97,14 +97,16 @@ export LEIE_PORT_REGISTER_INSET      = 3
 # registers within LEIE_LEAF_SPAN um (half perimeter), the ungated
 # registers get a leaf buffer for each such group, and an H-tree of
 # LEIE_TREE_DEPTH halvings over the band drives the leaves from a trunk
-# that starts at the first row beside the clock port. The tree builder is
-# not run.
+# that starts at the first row beside the clock port. Leaves that stay
+# early at their smallest size get LEIE_LEAF_PAD buffers before their
+# registers. The tree builder is not run.
 export PRE_CTS_TCL              = $(LEVEL_DIR)/cts_pre.tcl
 export LEIE_LEAF_SIZE           = 16
 export LEIE_LEAF_SPAN           = 30
 export LEIE_TREE_DEPTH          = 6
 export LEIE_LEAF_GATE           = ICGx4_ASAP7_75t_L
 export LEIE_LEAF_BUFFER         = BUFx4_ASAP7_75t_L
+export LEIE_LEAF_PAD            = BUFx2_ASAP7_75t_L
 # Each slice gets a clock branch of its own from the port's net, with a
 # repeater every LEIE_CLOCK_REPEAT um (clock_tree.tcl). The SRAMs' branches
 # come from cts_post.tcl, which gives the groups named here repeaters too;
