@@ -186,6 +186,20 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 1,104 router violations after four passes; 93 DRC markers, 85
        LVS shorts
      - 148,893 (die)
+   * - ``route-6``
+     - ``1646896``
+     - ``leie_llc``
+     - detailed route (eight passes), final stage, GDS; sign-off run
+       ``signoff-10``
+     - -232.2 (SS, sign-off); -156.9 at global route on placement
+       parasitics
+     - -90,500 (SS, sign-off)
+     - -26.3 (SS), -54.8 (FF, sign-off)
+     - 191,305 by the router's per-layer table after 5 extra iterations,
+       168,550 of it on M7
+     - 2,407 router violations after eight passes; 296 DRC markers, 162 LVS
+       shorts
+     - 148,893 (die)
 
 The function runs are given in the following table.
 
