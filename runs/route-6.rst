@@ -323,7 +323,11 @@ with 20 checks passed: the rows of
 ``leie_llc:equiv:macros`` now fail their checks ("nothing fails under
 the pending row"), and the port skew failed without a row. The three rows
 are removed, a row for the port skew is added, and every other row of the
-top carries signoff-10's figures.
+top carries signoff-10's figures. ``signoff run signoff/leie_llc.toml
+--only rtl,equiv,clocks -j 8 --out build/signoff/leie_llc-10b`` (run
+``signoff-10b``, 23 minutes) then gave rtl and equiv PASS and clocks OPEN:
+every miss of the top is listed. A full run with these rows has not been
+made.
 
 The project's own checks on the routed netlists and parasitics of both
 levels:
@@ -400,7 +404,8 @@ Sign-off's mean clock arrival at SS is 478.1 ps for the top's registers
        stages) and a slice tree with less spread than its 141 to 349 ps
    * - with the bump model the drop is 2.14% and 1.98%, at the slices'
        centre lines
-     - M8 and M9 2.0 um wide (trial v2: 1.99% and 1.85%), and straps over
-       the slices' centre lines (trial v3)
+     - M8 and M9 2.0 um wide (trial v2: 1.99% and 1.85%), now in
+       ``pdn.tcl`` with its bump table for the next pass; straps over the
+       slices' centre lines (trial v3) not yet
    * - hold at FF fails on scan inputs between the response skid's entries
      - stitch within a leaf, or a hold margin on scan inputs

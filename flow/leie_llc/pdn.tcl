@@ -12,20 +12,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 are wide for the 134 mW of SRAM on a small die, and the M9
 # straps are the block's supply pins under the bumps. Sign-off draws each
 # slice's current at the middle of its M6 pins, through the M7 straps
-# there, and with M8 and M9 at a 20 um pitch the drop reached 2.06% on VDD
-# at a slice's centre line (route-5). At a 10 um pitch the same layout
-# read 1.47% (trial, M8 and M9 rebuilt on route-5's database). The M9
-# offset puts two straps of each rail under every bump's 16 um pad, with
-# VDD bumps from (20, 20) um and VSS bumps staggered by 20 um on the 40 um
-# grid (scripts/bump_sources.tcl).
+# there. The M9 offset puts two straps of each rail under every bump's 16
+# um pad, with VDD bumps from (20, 20) um and VSS bumps staggered by 20 um
+# on the 40 um grid (scripts/bump_sources.tcl). Fed at the bumps, route-6
+# (1.6 um straps at a 10 um pitch) read 2.14% on VDD and 1.98% on VSS, and
+# the same grid with 2.0 um straps, pdngen's widest on M8, read 1.99% and
+# 1.85% (trial on route-5's database, runs/route-6.rst, section 4).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4   -pitch 10.8  -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 10.0  -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 10.0  -offset 3.37
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.6   -pitch 10.0  -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.6   -pitch 10.0  -offset 3.37
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
