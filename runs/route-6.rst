@@ -409,3 +409,16 @@ Sign-off's mean clock arrival at SS is 478.1 ps for the top's registers
        slices' centre lines (trial v3) not yet
    * - hold at FF fails on scan inputs between the response skid's entries
      - stitch within a leaf, or a hold margin on scan inputs
+
+8. Not run or not checked
+=========================
+
+- No full sign-off run was made with the updated pending rows; only rtl,
+  equiv and clocks were run again (``signoff-10b``).
+- The leaf padding (commit ``6d4fdbc``) and the 2.0 um M8 and M9 straps
+  (commit ``1f1af6f``) rest on the trials of sections 3 and 4 only; no
+  detailed route or full sign-off has run with them.
+- Trials C and D stopped at global route; trial D's clock figure is not
+  in the flow.
+- The congestion at the first fill buffer SRAM's pins and the partly moved
+  mesh output flit and response data registers were not traced.
