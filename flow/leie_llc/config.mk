@@ -107,7 +107,12 @@ export LEIE_PORT_REGISTER_STEP       = 1.08
 export PRE_CTS_TCL              = $(LEVEL_DIR)/cts_pre.tcl
 export LEIE_LEAF_SIZE           = 16
 export LEIE_LEAF_SPAN           = 30
-export LEIE_TREE_DEPTH          = 6
+# Seven halvings, from six: in route-7's extraction the 30 latest
+# registers, 610 to 621 ps at SS against a mean of 525 ps, hung on one of
+# the 64 taps that drove 50 leaves and 96 fF; its wire to their gate took
+# some 35 ps more than the estimate gave it, as its span did on no smaller
+# tap (runs/route-8.rst).
+export LEIE_TREE_DEPTH          = 7
 export LEIE_LEAF_GATE           = ICGx4_ASAP7_75t_L
 export LEIE_LEAF_BUFFER         = BUFx4_ASAP7_75t_L
 export LEIE_LEAF_PAD            = BUFx2_ASAP7_75t_L

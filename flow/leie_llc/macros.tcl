@@ -84,3 +84,53 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# Each fill buffer macro has some 520 pins on M4 along its pin edge, from
+# 0.05 um above its south corner up. In route-7, 896 of the router's 2,011
+# violations lay within 30 um of the west macro's south-west corner, 176 of
+# them in the 2 um square below that corner, where the band's cells stood
+# against the rows' halo (runs/route-7.rst). The rows stop 6.48 um from
+# each pin edge (three times the rows' halo), along the edge and that far
+# past both of its corners, so that the wires from the pins have room to
+# turn before they meet a cell's pins. A placement blockage there instead
+# left the rows' end caps inside it, and detailed placement failed its
+# check (route-8 trial).
+set clearance [expr { int(6.48 * $dbu) }]
+foreach inst $fill_macros {
+  set box [$inst getBBox]
+  if { [$inst getOrient] == "R0" } {
+    set x0 [expr { [$box xMin] - $clearance }]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr { [$box xMax] + $clearance }]
+  }
+  set y0 [expr { [$box yMin] - $clearance }]
+  set y1 [expr { [$box yMax] + $clearance }]
+  set cut 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1 } {
+      continue
+    }
+    lassign [$row getOrigin] origin_x origin_y
+    set site    [$row getSite]
+    set spacing [$row getSpacing]
+    set sites   [$row getSiteCount]
+    set west    [expr { max(0, ($x0 - $origin_x) / $spacing) }]
+    set east    [expr { min($sites, ($x1 - $origin_x + $spacing - 1) / $spacing) }]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set dir     [$row getDirection]
+    odb::dbRow_destroy $row
+    if { $west > 0 } {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $dir $west $spacing
+    }
+    if { $east < $sites } {
+      odb::dbRow_create $block ${name}_e $site [expr { $origin_x + $east * $spacing }] $origin_y \
+        $orient $dir [expr { $sites - $east }] $spacing
+    }
+    incr cut
+  }
+  puts [format "macros: %d rows stop 6.48 um from the pins of %s" $cut [$inst getName]]
+}
