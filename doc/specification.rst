@@ -224,8 +224,8 @@ The units of the top level are given in the following table.
 +--------------------+------------------------------------------------------------------+
 | Unit               | Function                                                         |
 +====================+==================================================================+
-| ``cluster_port``   | request queue of two entries and response register of one        |
-|                    | cluster port, count of its open requests                         |
+| ``cluster_port``   | request queue of two entries, response register and its spare of |
+|                    | one cluster port, count of its open requests                     |
 +--------------------+------------------------------------------------------------------+
 | ``home_select``    | slice of each cluster request from its address, home cluster and |
 |                    | rotational ID (section 2.2), one for each port in the request    |
@@ -314,7 +314,8 @@ A slice starts one lookup every two cycles. The stages of a cluster read that hi
 | 6     | top   | response crossbar skid buffer                              | data and check     |
 |       |       |                                                            | write              |
 +-------+-------+------------------------------------------------------------+--------------------+
-| 7     | top   | port response register                                     |                    |
+| 7     | top   | port response register, or its spare while the pin holds   |                    |
+|       |       | the register's beat                                        |                    |
 +-------+-------+------------------------------------------------------------+--------------------+
 | 8     | port  | first response beat valid                                  |                    |
 +-------+-------+------------------------------------------------------------+--------------------+
@@ -603,7 +604,7 @@ The fill waits until the way is freed, then reads its line from the fill buffer 
 A Config packet addressed to this cluster sets the rotational ID, the disabled ways and replication enable, and can ask for a flush. Its fields and the reset values of the registers are given in the Leie-LLC Interface Specification, section 4. The configuration decoder queues up to two packets behind the one in progress. A further packet waits at the head of the request channel in ``mesh_rx``, and the mesh requests behind it wait too. The decoder handles a packet in the following steps, counted from the Config flit on ``mesh_in`` as cycle 0 when no request is queued ahead of it:
 
 1. Stop. The decoder takes the packet from its queue and applies the new ``way_disable`` at once, so a newly disabled way gets no further allocation from cycle 4 in the slices. ``clP_req_ready`` is low at every port from cycle 6. Mesh requests and Invs continue to be served.
-2. Drain. The decoder waits until every cluster request already accepted has finished and every upgrade open at the packet's arrival has ended. A request has finished when its last beat has entered the port response register. The upgrades open at arrival are the busy engine entries and any upgrade in the engine's input register. Requests that arrive later from the mesh, and the upgrades they open, are not waited for, so steady remote traffic cannot prolong the drain.
+2. Drain. The decoder waits until every cluster request already accepted has finished and every upgrade open at the packet's arrival has ended. A request has finished when its last beat has entered the port response register or its spare. The upgrades open at arrival are the busy engine entries and any upgrade in the engine's input register. Requests that arrive later from the mesh, and the upgrades they open, are not waited for, so steady remote traffic cannot prolong the drain.
 3. Apply. Two cycles after the drain is complete, the new rotational ID and replication enable take effect, and one cycle later ``walk_start`` starts a walk of all 64 sets in every slice. The walk invalidates every replica when the rotational ID changed or replication was turned off, and empties the newly disabled ways. A flush empties every way, writing back dirty home lines, invalidating the sharers of home lines and dropping replicas, and the ways stay enabled. When nothing changes, no walk is made. Each walk lookup starts at most one eviction, and a set is looked up again until none of its lines needs one.
 4. Acknowledge. A slice raises ``walk_done`` when its walk has passed set 63 and no outgoing slot holds an eviction or writeback. ConfigAck goes to the packet's source three cycles after the last ``walk_done``, once ``mesh_tx`` has a response-channel credit and gives it its turn. The cluster ports reopen two cycles after the ConfigAck flit.
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// leie_cluster_port.sv - request queue and response register of one port
+// leie_cluster_port.sv - request queue and response registers of one port
 // ============================================================================
 
 module leie_cluster_port (
@@ -94,51 +94,91 @@ module leie_cluster_port (
   end
 
   // ==========================================================================
-  // Response register
+  // Response registers
   // ==========================================================================
-  logic response_load;
-  logic response_clk;
+  // rsp_ready reaches no clock gate and nothing that the crossbar sees. The
+  // port takes a beat whenever its spare register is empty; a beat taken
+  // while the pin holds the output register's beat waits in the spare, and
+  // the output register takes it when the pin does. In route-8's global
+  // route rsp_ready came 400 ps into the cycle and reached the enables of
+  // the response clock gate copies and, through the crossbar's pops, of the
+  // skids' head gates 173.8 ps late at SS (runs/route-8.rst).
+  localparam int QUALIFIER_BITS = 9;
 
-  assign offer_open    = !rsp_valid | rsp_ready;
+  logic                      response_load;
+  logic                      output_free;
+  logic                      output_clk;
+  logic                      spare_clk;
+  logic                      spare_valid;
+  logic [255:0]              spare_data;
+  logic [QUALIFIER_BITS-1:0] spare_qualifiers;
+  logic [QUALIFIER_BITS-1:0] offer_qualifiers;
+  logic [QUALIFIER_BITS-1:0] rsp_qualifiers;
+
+  assign offer_open    = !spare_valid;
   assign response_load = offer_valid & offer_open;
+  assign output_free   = !rsp_valid | rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
-      rsp_valid <= 1'b0;
+      rsp_valid   <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      rsp_valid <= response_load | (rsp_valid & !rsp_ready);
+      rsp_valid   <= !output_free | spare_valid | response_load;
+      spare_valid <= !output_free & (spare_valid | response_load);
     end
   end
 
+  // The gates open on a beat to take, whatever rsp_ready does, and the
+  // output register keeps its beat while the pin holds it.
   leie_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_load),
+    .enable      (response_load | spare_valid),
     .test_enable (scan_en),
-    .gated_clk   (response_clk)
+    .gated_clk   (output_clk)
   );
 
-  always_ff @(posedge response_clk) begin
-    rsp_data <= offer_data;
+  always_ff @(posedge output_clk) begin
+    if (output_free) begin
+      rsp_data <= spare_valid ? spare_data : offer_data;
+    end
+  end
+
+  leie_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (response_load & rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= offer_data;
   end
 
   // the beat's qualifiers are reset, so no control output is unknown
+  assign offer_qualifiers = {offer_tag, offer_last, offer_status};
+  assign {rsp_tag, rsp_last, rsp_status} = rsp_qualifiers;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_tag    <= '0;
-      rsp_last   <= 1'b0;
-      rsp_status <= '0;
-    end else if (response_load) begin
-      rsp_tag    <= offer_tag;
-      rsp_last   <= offer_last;
-      rsp_status <= offer_status;
+      rsp_qualifiers   <= '0;
+      spare_qualifiers <= '0;
+    end else begin
+      if (output_free & (spare_valid | response_load)) begin
+        rsp_qualifiers <= spare_valid ? spare_qualifiers : offer_qualifiers;
+      end
+      if (response_load & rsp_valid) begin
+        spare_qualifiers <= offer_qualifiers;
+      end
     end
   end
 
   // ==========================================================================
   // Outstanding requests
   // ==========================================================================
-  // A request counts from its handshake until its last beat enters the
-  // response register. The configuration drain waits for every count to be 0.
+  // A request counts from its handshake until the port takes its last beat
+  // into the output or the spare register. The configuration drain waits
+  // for every count to be 0.
   logic [6:0] outstanding;
   logic       finish;
 
