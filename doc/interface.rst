@@ -309,6 +309,10 @@ The minimum length of ``rst_n``, the number of cycles until the ports are ready 
 +--------------------+--------------------+--------------------------------------------+
 | ``clP_rsp_valid``  | low                | low until a response                       |
 +--------------------+--------------------+--------------------------------------------+
+| ``clP_rsp_tag``,   | zero from cycle 4  | zero until the first response              |
+| ``clP_rsp_last``,  |                    |                                            |
+| ``clP_rsp_status`` |                    |                                            |
++--------------------+--------------------+--------------------------------------------+
 | ``mesh_out_valid`` | low                | low until the block holds a credit and has |
 |                    |                    | a message                                  |
 +--------------------+--------------------+--------------------------------------------+

@@ -48,6 +48,7 @@ package leie_cluster_port_pkg;
     logic [5:0]    last_tag;
     bit            last_last;
     logic [1:0]    last_status;
+    bit            qualifiers_zero;
 
     // last line taken, for tests that check one read exactly
     logic [511:0]  line_data;
@@ -90,6 +91,7 @@ package leie_cluster_port_pkg;
       line_tag              = 0;
       last_valid            = 1'b0;
       last_ready            = 1'b0;
+      qualifiers_zero       = 1'b0;
       window_from           = NEVER;
       window_to             = NEVER;
       window_bytes          = 0;
@@ -134,6 +136,20 @@ package leie_cluster_port_pkg;
       // The first edge that samples rst_n low resets the port registers, so
       // they may still be active in the first cycle of reset.
       reset_acted = (model.reset_from > 0) ? (now > model.reset_from) : (now >= 4);
+
+      // Qualifiers are zero from cycle 4 of reset to the first response.
+      // Reset cycle k is bench cycle reset_from + k - 1, because the edge
+      // that ends bench cycle reset_from is the first to sample rst_n low.
+      if (reset && (now - model.reset_from >= 3)) begin
+        qualifiers_zero = 1'b1;
+      end
+      if (valid) begin
+        qualifiers_zero = 1'b0;
+      end
+      if (qualifiers_zero && ((tag !== '0) || last || (status !== '0))) begin
+        model.fail($sformatf("port %0d: rsp_tag %0d, rsp_last %0d, rsp_status %0d in reset or before the first response",
+                             index, tag, last, status));
+      end
 
       // reset and init
       if (reset) begin
