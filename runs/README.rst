@@ -291,3 +291,9 @@ The function runs are given in the following table.
      - bench, coverage and mutants, top and slice
      - 12 runs pass; top 27 of 30 and 18 of 20, slice 27 of 30 and 17 of
        20 caught; lines 100%, branches 99.83% (top) and 99.74% (slice)
+   * - ``mutants-5``, ``mutants-6``
+     - ``5bf0a84``, ``a308238``
+     - bench, coverage and mutants, top
+     - 15 of 15 items pass; 26 of 30 and 18 of 20 caught, then 27 of 30
+       and 18 of 20 with the qualifiers' reset check; lines 100%,
+       branches 99.83%
