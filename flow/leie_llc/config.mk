@@ -129,6 +129,12 @@ export LEIE_CLOCK_REPEAT        = 100
 # ps, the slices' at 510 to 545 ps), so the lead here is 50 ps below the
 # 20 ps of closure.mk.
 export LEIE_CLOCK_LEAD          = -30
+# The fill buffer SRAMs keep closure.mk's lead of 20 ps ahead of the
+# registers. With the slices' -30 ps their branch came to 520.2 ps against
+# the registers' 472.5 ps on the estimate, and 580.9 ps at SS when routed,
+# which failed the insertion limit and gave the worst hold at FF, into their
+# write data (route-8).
+export LEIE_SRAM_CLOCK_LEAD     = 20
 export POST_CTS_TCL             = $(LEVEL_DIR)/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL     = $(LEVEL_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/grt_post.tcl

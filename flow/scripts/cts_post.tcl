@@ -121,7 +121,8 @@ estimate_parasitics -placement
 # from its timing view, and is held so that its latest register stays
 # LEIE_INSERTION_MARGIN ps inside the insertion limit. An SRAM clocked a
 # little early needs less hold delay on its write data pins, and its
-# address paths lose no more than the lead.
+# address paths lose no more than the lead. LEIE_SRAM_CLOCK_LEAD, where
+# set, gives the SRAMs a lead of their own.
 proc view_tree_paths { } {
   set paths {}
   foreach view [split [string trim [expr { [info exists ::env(BLOCK_VIEW_SLOW_LIBS)] ? $::env(BLOCK_VIEW_SLOW_LIBS) : "" }]]] {
@@ -163,6 +164,11 @@ dict for {group trunk} $trunks {
     set inner_mean 0.0
     set inner_max  0.0
   }
+  set lead $::env(LEIE_CLOCK_LEAD)
+  if { $group == "sram" && [info exists ::env(LEIE_SRAM_CLOCK_LEAD)] } {
+    set lead $::env(LEIE_SRAM_CLOCK_LEAD)
+  }
+
   # The first delay buffer measures the step; the rest of the shortfall is
   # then added in one batch and the last buffers one at a time.
   set count 0
@@ -177,7 +183,7 @@ dict for {group trunk} $trunks {
       set step [expr { max($latest - $last, 5.0) }]
     }
     set last      $latest
-    set shortfall [expr { $mean - $::env(LEIE_CLOCK_LEAD) - $latest - $inner_mean }]
+    set shortfall [expr { $mean - $lead - $latest - $inner_mean }]
     if { $shortfall <= 0.0 || $count >= 24 } {
       break
     }
