@@ -214,6 +214,20 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 2,011 router violations after eight passes; 190 DRC markers on the
        deck's sampled windows, 144 LVS shorts
      - 148,893 (die)
+   * - ``route-8``
+     - ``df5071b``
+     - ``leie_llc``
+     - synthesis to GDS on slice-3's layout; sign-off run ``signoff-14``
+       (FAIL on two stale pending rows, open on seven checks)
+     - -250.8 (SS, sign-off); -173.8 at global route on placement
+       parasitics
+     - -49,170 (SS, sign-off)
+     - -15.7 (SS), -19.5 (FF, sign-off)
+     - 173,501 by the router's per-layer table after 5 extra iterations,
+       158,736 of it on M7
+     - 1,256 router violations after eight passes; 128 DRC markers on the
+       deck's sampled windows, 107 LVS shorts
+     - 148,893 (die)
    * - ``slice-3``
      - ``2a8678a``
      - ``leie_slice``
@@ -238,6 +252,17 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 0
      - 0 router violations; DRC and LVS pass
      - 24,619 (die)
+   * - ``slice-4``
+     - ``73303d4``
+     - ``leie_slice``
+     - synthesis to GDS and views by ``make``, the repair round in the
+       routing stage; sign-off run ``signoff-15`` (FAIL on slack)
+     - -1.3 (SS, sign-off); +14.7 on the round's extraction
+     - -2.0 (SS, sign-off)
+     - +11.8 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 24,619 (die), 57.5% utilization
 
 The function runs are given in the following table.
 

@@ -107,11 +107,10 @@ export LEIE_PORT_REGISTER_STEP       = 1.08
 export PRE_CTS_TCL              = $(LEVEL_DIR)/cts_pre.tcl
 export LEIE_LEAF_SIZE           = 16
 export LEIE_LEAF_SPAN           = 30
-# Seven halvings, from six: in route-7's extraction the 30 latest
-# registers, 610 to 621 ps at SS against a mean of 525 ps, hung on one of
-# the 64 taps that drove 50 leaves and 96 fF; its wire to their gate took
-# some 35 ps more than the estimate gave it, as its span did on no smaller
-# tap (runs/route-8.rst).
+# Seven halvings, from six: in route-7's extraction the latest register,
+# 620.7 ps at SS against a mean of 525 ps, hung on a tap that drove 50
+# leaves and 96 fF, and the stage to its gate took 94.9 ps where the
+# estimates gave 53.5 and 61.1 ps (runs/route-8.rst, section 2).
 export LEIE_TREE_DEPTH          = 7
 export LEIE_LEAF_GATE           = ICGx4_ASAP7_75t_L
 export LEIE_LEAF_BUFFER         = BUFx4_ASAP7_75t_L
