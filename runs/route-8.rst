@@ -273,7 +273,9 @@ and end (``timing/func/SS``), a few small groups left out.
 The run took 82 minutes, ending with ``drc``, and ended in SIGNOFF FAIL
 with 22 checks passed. ``clocks`` failed only because the pending rows of
 port skew and clock pin slew no longer had a miss under them; the rows are
-removed. Routing, IR drop, DRC, LVS, slack, electrical and the record stay
+removed, and ``signoff run --only lock,clocks`` on the same layout with
+the new pending file (run ``clocks-14b``) passes ``clocks``, 10 of 10
+items. Routing, IR drop, DRC, LVS, slack, electrical and the record stay
 open under their pending rows, and ``levels`` passes, as the slice under
 this top passes its own sign-off (``signoff-13``).
 
