@@ -25,9 +25,11 @@ on the fakeram abstracts and are estimates.
    * - The band's rows stop 6.48 um from the pin edge of each fill buffer
        SRAM, along the edge and 6.48 um past both corners
        (``flow/leie_llc/macros.tcl``)
-     - 896 of route-7's 2,011 router violations lay within 30 um of the
-       first SRAM's south-west corner, 176 in the 2 um square below it
-       (route-7, section 5)
+     - of route-7's 2,011 router violations, 896 lay in the 30 by 22 um
+       window around the first SRAM's south-west corner (x = 195 to 225
+       um, y = 178 to 200 um) and 176 in the 2 um square beside and below
+       that corner, counted from its router report (``5_route_drc.rpt``)
+       for this pass
    * - An H-tree of seven halvings, from six (``flow/leie_llc/config.mk``)
      - route-7's 30 latest registers, 610 to 621 ps at SS against a mean
        of 525 ps, sit in port 1's request queue, and the latest hangs on
@@ -84,8 +86,9 @@ taps for its 1,712 leaves.
 3. Placement, clock tree and global route
 =========================================
 
-``make leie_llc-grt`` (10 threads) ran synthesis to global route in 1 h
-10 min. The moves took 3,019 cells to the band's edges, 1,337 of them
+``make leie_llc-grt`` (10 threads) ran floorplan to global route in 68
+minutes, after synthesis (3 minutes) and the failed first try of the
+clearance. The moves took 3,019 cells to the band's edges, 1,337 of them
 registers, and removed 730 buffers (route-7: 2,940, 1,311 and 685). The
 tree stage (21.5 minutes) built 1,712 leaves under 118 taps; the taps came
 at 361.5 to 379.6 ps after sizing, the leaves at 411.6 to 429.1 ps after

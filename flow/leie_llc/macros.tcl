@@ -87,14 +87,14 @@ foreach row [$block getRows] {
 
 # Each fill buffer macro has some 520 pins on M4 along its pin edge, from
 # 0.05 um above its south corner up. In route-7, 896 of the router's 2,011
-# violations lay within 30 um of the west macro's south-west corner, 176 of
-# them in the 2 um square below that corner, where the band's cells stood
-# against the rows' halo (runs/route-7.rst). The rows stop 6.48 um from
-# each pin edge (three times the rows' halo), along the edge and that far
-# past both of its corners, so that the wires from the pins have room to
-# turn before they meet a cell's pins. A placement blockage there instead
-# left the rows' end caps inside it, and detailed placement failed its
-# check (route-8 trial).
+# violations lay in a 30 by 22 um window around the west macro's south-west
+# corner, 176 of them in the 2 um square beside and below that corner,
+# where the band's cells stood against the rows' halo (runs/route-8.rst,
+# section 1). The rows stop 6.48 um from each pin edge (three times the
+# rows' halo), along the edge and that far past both of its corners, so
+# that the wires from the pins have room to turn before they meet a cell's
+# pins. A placement blockage there instead left the rows' end caps inside
+# it, and detailed placement failed its check (route-8 trial).
 set clearance [expr { int(6.48 * $dbu) }]
 foreach inst $fill_macros {
   set box [$inst getBBox]
