@@ -336,13 +336,40 @@ on the fakeram abstracts, which are typical-only, and are estimates.
    * - ``route-11``
      - ``5d23a9e`` to global route, ``04f44e5`` from the detailed route
      - ``leie_llc``
-     - synthesis to global route on slice-3's layout; the routing stage
-       was running when this row was written
-     - -75.5 at global route on placement parasitics
-     - -1,713 (global route)
-     - -14.4 (global route)
+     - synthesis to the repair round's route on slice-3's layout; the
+       round's route stopped in its first pass (121,096 at 80%) as not
+       converging; no final stage or sign-off
+     - -250.8 (SS, the round's own extraction), -117.7 after its setup
+       repair; -272.8 at global route on its parasitics (-75.5 on
+       placement parasitics)
+     - -1,713 (global route, placement parasitics)
+     - -83.9 (the round's extraction), +9.1 after its hold repair
      - 2,404 by the router's per-layer table after 5 extra iterations,
        1,496 of it on M6 and 49 on M7; 1.902 m of wire
+     - 3,451 router violations after eight passes, 2,608 of the report's
+       3,462 around the first fill buffer SRAM
+     - 148,893 (die)
+   * - ``route-12 a``
+     - ``8e720b9`` with the trial's change
+     - ``leie_llc``
+     - floorplan to global route on route-11's synthesis; fill buffer
+       pair with its pins facing a 43.2 um channel, and the transition
+       limit
+     - -330.8 at global route on its parasitics; -146.0 after the tree
+     - not read
+     - not read
+     - 8,489, 3,916 of it on M6
+     - not run
+     - 148,893 (die)
+   * - ``route-12 b``
+     - ``8e720b9`` with the trial's change (committed as ``d29dc65``)
+     - ``leie_llc``
+     - floorplan to global route on route-11's synthesis; the transition
+       limit in the flow SDC
+     - -122.4 at global route on its parasitics; -156.9 after the tree
+     - -18,659 (global route, its parasitics)
+     - -74.7 (global route, its parasitics)
+     - 2,066, 1,342 of it on M6
      - not run
      - 148,893 (die)
    * - ``route-9``

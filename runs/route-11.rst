@@ -128,9 +128,86 @@ against the input's reference at 563.3 ps. The next are the mesh
 transmitter's flit registers (-63.7 ps, ``mesh_out_flit[44]``).
 ``rsp_valid`` no longer shows among the worst.
 
-3. Not run
+3. Detailed route and the round
+===============================
+
+The first attempt at the routing stage (10 threads) was ended by a stop
+after the router's second pass. The second (9 threads, on a machine that
+was also running the slice's build and the trials of route-12) ran the
+router's eight passes in 2 hours 44 minutes. The following table gives
+its violations after each pass against route-10's.
+
+.. list-table:: Router violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - route-11
+     - 47,010
+     - 20,436
+     - 19,387
+     - 6,977
+     - 5,005
+     - 4,235
+     - 3,684
+     - 3,451
+   * - route-10
+     - 41,591
+     - 9,418
+     - 7,897
+     - 869
+     - 479
+     - 448
+     - 419
+     - 412
+
+Of the 3,462 markers in the router's report after pass 7, 2,608 lie in
+the window x = 200 to 240 um, y = 160 to 260 um around the first fill
+buffer SRAM (its pin edge at x = 218.16 um), and 317 at the band's south
+edge beside the centre channel (x = 140 to 160 um, y = 140 to 160 um);
+801 are M6 shorts. The global route's overflow lay in the same window
+(2,051 of the 2,215 units in its congestion report within 40 um of that
+pin edge). The cause is read in ``runs/route-12.rst``, section 1.
+
+The repair round (``route_eco.tcl``) read its own extraction: setup
+-250.8 ps at SS and hold -83.9 ps (route-10: -173.9 and -70.4 ps), with
+slew or capacitance violations. Slew repair inserted 202 buffers in 344
+nets. Setup repair resized 1,850 cells, 1,158 of them by threshold only,
+cloned 39, swapped pins on 83 and left -117.7 ps on 35 endpoints, worst
+``u_slice_0/fb_data[204]``; hold repair inserted 5,138 buffers and
+reached +9.1 ps against its margin of 15 ps. The round routed 11,620
+nets again. Its router's first pass stood at 90,352 violations at 60%
+and 121,096 at 80%, some 57 minutes after the round began (route-10's
+round: 62,729 at 90% after 32 minutes). It was stopped there as not
+converging, so that its threads could serve route-12.
+
+4. Findings for the next pass
+=============================
+
+- Route-11 is worse than route-10 at each step after placement: overflow
+  2,404 against 438, 3,451 router violations after eight passes against
+  412, and setup -250.8 ps and hold -83.9 ps on the round's extraction
+  against -173.9 and -70.4 ps. With clock nets on M4 to M6 the round's
+  extraction read hold 13.5 ps worse than route-10's; the port
+  registers' clock arrivals were not read. Which of the three changes
+  of section 1 raised the overflow was not separated; the overflow lies
+  where route-10's did (``runs/route-12.rst``, section 1).
+- The round at the top touches too many nets (11,620 in route-11, 11,723
+  in route-10) for its route to converge in a session: both times the
+  router's first pass rose past the detailed route's own first pass. The
+  round needs a layout whose extraction is near its aim, or fewer
+  changes (hold buffers, 5,138 here, are most of them).
+
+5. Not run
 ==========
 
-- The routing stage (10 threads) was running when this record was
-  written; the final stage, sign-off and the own checks did not run.
-- The M6 overflow (1,496) was not located.
+- The round's route was stopped (section 3). Fill, the final stage, the
+  GDS, sign-off and the own checks did not run on route-11, and no
+  picture of it was taken.
