@@ -372,6 +372,18 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 2,066, 1,342 of it on M6
      - not run
      - 148,893 (die)
+   * - ``route-12 c``
+     - ``8e720b9`` with the trial's change
+     - ``leie_llc``
+     - floorplan to global route on route-11's synthesis; fill buffer
+       macros one above the other, pins west; stopped after the global
+       route
+     - -139.7 after the tree (placement parasitics)
+     - not read
+     - not read
+     - 148,629, 61,193 of it on M6
+     - not run
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``

@@ -94,6 +94,14 @@ judge a floorplan here; the trials ran the flow's own stages.
      - 9,300
      - 2,066 (1,342)
      - -122.4 ps, TNS -18.7 ns
+   * - c
+     - both macros R0 with their pins west toward the centre, one above
+       the other at x = 218.16 um, 4.32 um from the band's edges and
+       14.26 um apart; no transition limit
+     - -139.7 ps, 466 endpoints
+     - 8,636
+     - 148,629 (61,193; M4 58,179, M2 18,912)
+     - not read (stopped in the repair after the global route)
 
 Trial a moved the hot spot rather than removing it: 6,667 of the 8,157
 units in its congestion report lie at x = 190 to 215 um, at the west
@@ -113,12 +121,31 @@ also had at -122.8 ps. Setup after the tree read worse (-156.9 against
 the limit buffers. Commit ``d29dc65`` adds the limit to the top's flow
 SDC.
 
-3. Not run
+Trial c closed the band's east half to east-west wires: the column
+blocks M1 to M4 over 93.6 of the band's 116.64 um, and 59,450 of the
+61,701 units in its congestion report lie at x = 200 to 260 um, over and
+beside the column, between y = 140 and 280 um. Its
+wire grew to 2.112 m (route-11: 1.902 m). The arrangement is dropped.
+
+3. Findings
+===========
+
+- The fill buffer's two macros hold 1,046 pins and sit in a band of
+  116.64 um whose east half also carries the crossbars' and the mesh
+  interface's wires. Each arrangement tried (pins outward, facing, and
+  stacked) sends a large flow over or around a macro; the outward pair
+  of route-11 overflowed least. Arrangements not tried: the macros
+  offset north and south and apart east and west, both pins west, so
+  that the east macro's logic lies above the west macro rather than
+  behind it; the pair moved west toward the crossbars; a taller band.
+- Route-12 (``make leie_llc-grt`` at commit ``d29dc65``, on the slice-3
+  layout copied in and given the present stamps, as for route-10 and
+  route-11) keeps route-11's floorplan and adds the transition limit.
+  It was running when this record was written.
+
+4. Not run
 ==========
 
-- Trial c (both macros R0, pins west toward the centre, one above the
-  other at x = 218.16 um with 4.32 um from the band's edges and 14.26 um
-  between them, without the transition limit) was running when this
-  record was written.
 - No trial went past global route, and none was judged by the detailed
-  router.
+  router. Trial c was stopped in the repair that follows its global
+  route, once its overflow had been read.
