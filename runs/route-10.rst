@@ -223,7 +223,7 @@ against route-8's ``signoff-14``.
      - passes (the grid of commit ``5da9534``)
    * - drc
      - 128 markers on 12 rules
-     - still running when this record was written
+     - ended by a stop after 156 of its 303 windows; no verdict
    * - equiv, crossings, grid, bench, coverage, gatesim, power, sdc and
        the rest
      - pass
@@ -325,5 +325,7 @@ slew at the pin that the round's extraction read as 1,182 ps.
 
 - The repair round's route was stopped in its first pass; no layout
   holds the round.
-- The deck check of ``signoff-18`` was still running when this record was
-  written, and its verdict line is not recorded here.
+- The deck check of ``signoff-18`` was ended by a stop (the session's end)
+  after 156 of its 303 windows had written their results; it has no
+  verdict, and the windows' results were not counted against sign-off's
+  rules.
