@@ -286,6 +286,19 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 0
      - 0 router violations after the fourth pass; DRC and LVS pass
      - 24,619 (die)
+   * - ``slice-6``
+     - ``8e720b9``
+     - ``leie_slice``
+     - synthesis to the routing stage by ``make``, the round repeating up
+       to three times and keeping threshold swaps' wires; in its second
+       round's route when this row was written
+     - -9.0 on the first round's extraction, +1.7 on the second's
+     - not read
+     - +13.4 and +13.3 on the rounds' extractions
+     - not read
+     - 0 router violations after the detailed route and after the first
+       round's route
+     - 24,619 (die)
    * - ``route-8r``
      - ``df5071b``, round of ``f445159``
      - ``leie_llc``
