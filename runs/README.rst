@@ -289,16 +289,17 @@ on the fakeram abstracts, which are typical-only, and are estimates.
    * - ``slice-6``
      - ``8e720b9``
      - ``leie_slice``
-     - synthesis to the routing stage by ``make``, the round repeating up
-       to three times and keeping threshold swaps' wires; in its second
-       round's route when this row was written
-     - -9.0 on the first round's extraction, +1.7 on the second's
-     - not read
-     - +13.4 and +13.3 on the rounds' extractions
-     - not read
-     - 0 router violations after the detailed route and after the first
-       round's route
-     - 24,619 (die)
+     - synthesis to GDS and views by ``make``, the round repeating until
+       its extraction reads half its aim (two rounds, 12 and 7 nets);
+       sign-off runs ``signoff-20`` (FAIL only on a pending row with
+       nothing under it) and ``signoff-21`` (PASS, at ``84623cc``)
+     - +13.1 (SS, sign-off); -9.0, +1.7 and +19.4 on the rounds'
+       extractions
+     - 0
+     - +11.9 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 24,619 (die), 57.5% utilization
    * - ``route-8r``
      - ``df5071b``, round of ``f445159``
      - ``leie_llc``
