@@ -55,7 +55,8 @@ STAGE_INPUTS_floorplan = flow/scripts/scan_replace.tcl flow/$(1)/macros.tcl flow
                          $(wildcard flow/$(1)/fastroute.tcl)
 STAGE_INPUTS_place     = flow/scripts/scan_stitch.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/port_registers.tcl flow/$(1)/scan_order.tcl)
 STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-                         $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/clock_tree.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl)
+                         $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/clock_tree.tcl flow/$(1)/cts_post.tcl flow/$(1)/repair.tcl \
+                                   flow/$(1)/scan_reorder.tcl)
 STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl \
                          flow/$(1)/grt_pre.tcl flow/$(1)/grt_post.tcl flow/$(1)/grt_layers.tcl)
 STAGE_INPUTS_route     = flow/closure.mk flow/scripts/vt_swap.tcl flow/scripts/extract.tcl \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(LEVEL_DIR)/repair.tcl
+source $::env(LEVEL_DIR)/scan_reorder.tcl
 
 # The tree is built and balanced on M5's clock wire figure (cts_pre.tcl),
 # but its repair runs on the platform's figure. With M5's figure route-7's

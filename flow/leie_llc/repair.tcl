@@ -17,8 +17,23 @@ if { [info commands leie_flow_repair_timing] == "" } {
       set passes [list [concat -setup $args] [concat -hold $args]]
     }
     foreach pass $passes {
+      # The hold pass may use the kit's delay cells (LEIE_HOLD_DELAY_CELLS),
+      # which the flow's list of cells not to use bars with the other weak
+      # cells; they are barred again once the pass ends.
+      set freed {}
+      if { "-hold" in $pass && [info exists ::env(LEIE_HOLD_DELAY_CELLS)] } {
+        set freed [get_lib_cells $::env(LEIE_HOLD_DELAY_CELLS)]
+        if { [llength $freed] == 0 } {
+          error "repair: no delay cells match $::env(LEIE_HOLD_DELAY_CELLS)"
+        }
+        unset_dont_use $freed
+        puts "repair: hold pass with [llength $freed] delay cells"
+      }
       if { [catch { leie_flow_repair_timing -max_buffer_percent $::env(LEIE_MAX_BUFFER_PERCENT) {*}$pass } message] } {
         puts "repair: timing repair stopped ($pass): $message"
+      }
+      if { [llength $freed] > 0 } {
+        set_dont_use $freed
       }
     }
   }
