@@ -8,9 +8,10 @@
 # corner the derates and the leaves' own spread left such a link up to 14
 # ps short of hold with its margin, and 6,153 of the 7,635 hold buffers
 # after the tree went onto SI pins (route-13 trial t0, 4_cts.odb). Here each
-# chain keeps its flops, its head and its tail connection, and visits its
-# flops leaf by leaf: the leaves in the order in which the chain first
-# reached them, and within a leaf in the chain's own order. A link inside
+# chain keeps its flops, its head, its tail flop and the tail's
+# connection, and visits its flops leaf by leaf: the leaves in the order in
+# which the chain first reached them, and within a leaf in the chain's own
+# order. A link inside
 # one leaf shares the whole clock path but the leaf itself.
 #
 # A chain is read from its scan output back to its slice's scan output,
@@ -126,14 +127,27 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set attachment [reorder_tail_attachment [lindex $flops end] $tail_net]
 
-  # leaf by leaf, in the order of first visit
+  # leaf by leaf, in the order of first visit, but for the tail's leaf,
+  # which goes last with the tail at its end, so that the net to the scan
+  # output pin keeps the length that stitching gave it. In the first
+  # version the tail's leaf kept its first-visit place, and a chain could
+  # end on a flop anywhere in its run.
+  set tail      [lindex $flops end]
+  set tail_leaf [reorder_leaf $tail]
   set groups [dict create]
   foreach flop $flops {
     dict lappend groups [reorder_leaf $flop] $flop
   }
+  set last [lsearch -all -inline -not -exact [dict get $groups $tail_leaf] $tail]
+  lappend last $tail
+  dict unset groups $tail_leaf
+  dict set groups $tail_leaf $last
   set order {}
   dict for {leaf members} $groups {
     lappend order {*}$members
+  }
+  if { [llength $order] != [llength $flops] || [lindex $order end] != $tail } {
+    error "scan_reorder: chain $chain lost flops or its tail"
   }
   set before [reorder_links $flops]
   set after  [reorder_links $order]
