@@ -695,7 +695,7 @@ The block has the two modes given in the following table.
 
 The design is full scan. Every flop is a muxed scan flop, built from a flop and a scan multiplexer. All resets are synchronous, so the reset logic sits in front of the scan multiplexer like any other data logic. The test enable of every clock gate is tied to ``scan_en``, so all gated clocks run during shift. The SRAM macros are not part of the chains.
 
-Each slice has four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. The top has 16 chains. Chain i enters at ``scan_in[i]``, passes through a share of the top's flops and then through chain (i mod 4) of slice (i div 4), and leaves at ``scan_out[i]``. The top's flops are shared out so that the 16 chains differ in length by at most two flops. The RTL ties ``scan_out`` low and the flow stitches the chains.
+Each slice has four balanced chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. The top has 16 chains. Chain i enters at ``scan_in[i]``, passes through chain (i mod 4) of slice (i div 4) and then through a share of the top's flops, and leaves at ``scan_out[i]``. The flow stitches the top's flops in placement order and, once the clock tree is built, orders each chain's flops leaf by leaf, so that most shift paths stay within one leaf of the tree. The top's flops are shared out so that the 16 chains differ in length by at most two flops. The RTL ties ``scan_out`` low and the flow stitches the chains.
 
 11. Floorplan
 =============

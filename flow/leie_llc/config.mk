@@ -141,6 +141,12 @@ export LEIE_CLOCK_LEAD          = -30
 # which failed the insertion limit and gave the worst hold at FF, into their
 # write data (route-8).
 export LEIE_SRAM_CLOCK_LEAD     = 20
+# The hold pass after the tree may use the kit's delay cells, which the
+# flow's list of cells not to use bars with the other weak cells
+# (repair.tcl). With the chains reordered by leaf, they took the hold
+# buffers after the tree from 3,114 to 1,985 and the global route's
+# overflow from 1,632 to 1,387 (runs/route-13.rst, trials t1 and t2).
+export LEIE_HOLD_DELAY_CELLS    = */HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L
 export POST_CTS_TCL             = $(LEVEL_DIR)/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL     = $(LEVEL_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/grt_post.tcl
