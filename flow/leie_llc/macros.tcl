@@ -48,11 +48,18 @@ dict for {index place} $slice_places {
 }
 
 # fill buffer
-# The pair stands in the east half of the band, between the crossbars at
-# the centre and the mesh interface at the east end. Each macro turns its
-# pins outward, the west one to the crossbars and the east one to the mesh
-# interface. With the pins of both facing a shared 8.64 um channel, global
-# routing overflowed most at that channel (route-2 trial).
+# The pair stands in one column at the band's east end, flush with the
+# core's east edge, both R0 with their pins west, 4.32 um inside the band's
+# south and north edges. Each macro's read data go west to the fill read
+# bus and east to the mesh transmitter, and its write data come from the
+# crossbars at the centre and from the mesh receiver, so with the pair in
+# the band's middle, pins outward, a share of each macro's 520 nets crossed
+# a macro on M6, the one free horizontal layer above it, and route-11 to
+# route-13 t1 overflowed there (1,632 units, 861 on M6, in t1). With the
+# column at the east end nothing lies beyond it: trial e of route-13 left
+# 293 units, 32 on M6 (runs/route-13.rst). The pair facing a shared
+# channel, stacked in the band's middle, or offset north and south with
+# both pins west overflowed more (route-12 a and c, route-13 d).
 set fill_macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram7_64x256" } {
@@ -67,13 +74,12 @@ if { [llength $fill_macros] != 2 } {
 set fill_master [[lindex $fill_macros 0] getMaster]
 set fill_width  [expr { [$fill_master getWidth] / double($dbu) }]
 set fill_height [expr { [$fill_master getHeight] / double($dbu) }]
-set fill_y      [expr { floor(($band_bottom + ($band_height - $fill_height) / 2) / 0.27) * 0.27 }]
-set die_width   [expr { [$die dx] / double($dbu) }]
-set fill_x      [expr { floor((0.72 * $die_width - $fill_width - 4.32) / 0.432) * 0.432 }]
-
-place_macro -macro_name [[lindex $fill_macros 0] getName] -location "$fill_x $fill_y" -orientation R0
-set fill_x [expr { ceil(($fill_x + $fill_width + 8.64) / 0.432) * 0.432 }]
-place_macro -macro_name [[lindex $fill_macros 1] getName] -location "$fill_x $fill_y" -orientation MY
+set core_east   [expr { [$core xMax] / double($dbu) }]
+set fill_x      [expr { floor(($core_east - $fill_width) / 0.432) * 0.432 }]
+set low_y       [expr { ceil(($band_bottom + 4.32) / 0.27) * 0.27 }]
+set high_y      [expr { floor(($band_top - 4.32 - $fill_height) / 0.27) * 0.27 }]
+place_macro -macro_name [[lindex $fill_macros 0] getName] -location "$fill_x $low_y" -orientation R0
+place_macro -macro_name [[lindex $fill_macros 1] getName] -location "$fill_x $high_y" -orientation R0
 
 # rows
 # Only the band holds cells. Rows beside the slices would put taps and
@@ -82,6 +88,28 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if { [$box yMin] < int($band_bottom * $dbu) || [$box yMax] > int($band_top * $dbu) } {
     odb::dbRow_destroy $row
+  }
+}
+
+# No rows lie east of the column's west edge. Rows left under, between and
+# over the macros would be pockets closed by the core's edge, and pdngen
+# could not join the one under the south macro (PDN-0179, trial e).
+set cut_x [expr { int($fill_x * $dbu) }]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] <= $cut_x } {
+    continue
+  }
+  lassign [$row getOrigin] origin_x origin_y
+  set site    [$row getSite]
+  set spacing [$row getSpacing]
+  set keep    [expr { max(0, ($cut_x - $origin_x) / $spacing) }]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set dir     [$row getDirection]
+  odb::dbRow_destroy $row
+  if { $keep > 0 } {
+    odb::dbRow_create $block ${name}_c $site $origin_x $origin_y $orient $dir $keep $spacing
   }
 }
 

@@ -75,6 +75,16 @@ set_io_pin_constraint -region left:[expr { $band_middle - 2 }]-[expr { $band_mid
 # On the north edge above slice 3, reaching the band on M7 over the slice.
 set mesh_low  [expr { $channel_east + 1 }]
 set mesh_high [expr { $channel_east + $slice_width - 1 }]
+# The mesh pins stay 2 um west of the fill buffer column at the band's east
+# end (macros.tcl), which has no rows for their port registers: with pins
+# above it, detailed placement found no site for two of them (DPL-0036,
+# trial e of route-13).
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeram7_64x256" } {
+    set mesh_high [expr { min($mesh_high, [[$inst getBBox] xMin] / double($dbu) - 2) }]
+  }
+}
+puts [format "pins: mesh pins from %.3f to %.3f um" $mesh_low $mesh_high]
 set_io_pin_constraint -region top:$mesh_low-$mesh_high -pin_names [get_ports mesh_*]
 
 # pins clear of the M7 straps
