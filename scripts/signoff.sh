@@ -7,11 +7,15 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/signoff-logs
 THREADS=${THREADS:-8}
+# The slice is built at the thread count of its signed-off builds (slice-6
+# and slice-7, runs/slice-7.rst), which gave the same figures; a build at
+# another count has not been compared.
+SLICE_THREADS=${SLICE_THREADS:-6}
 mkdir -p "$LOGS"
 source scripts/steps.sh
 
 # layouts
-step final-leie_slice make leie_slice-final leie_slice-views FLOW_CORES="$THREADS"
+step final-leie_slice make leie_slice-final leie_slice-views FLOW_CORES="$SLICE_THREADS"
 step final-leie_llc   make leie_llc-final FLOW_CORES="$THREADS"
 
 # sign-off command, slice first
