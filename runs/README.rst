@@ -398,6 +398,85 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 148,629, 61,193 of it on M6
      - not run
      - 148,893 (die)
+   * - ``slice-7``
+     - ``fec9583``
+     - ``leie_slice``
+     - synthesis to GDS and views by ``make`` at 6 threads on a new
+       machine, slice-6's inputs; sign-off run ``signoff-22`` (PASS, 28
+       checks)
+     - +13.1 (SS, sign-off); -9.0, +1.7 and +19.4 on the rounds'
+       extractions, as slice-6
+     - 0
+     - +11.9 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 24,619 (die)
+   * - ``route-13 t0``
+     - ``fec9583``
+     - ``leie_llc``
+     - synthesis to global route on slice-7's global-route views
+     - -99.1 at global route on its parasitics; -91.6 after the tree
+     - not read
+     - +10.0 after the tree (7,943 hold buffers)
+     - 1,936, 1,238 of it on M6
+     - not run
+     - 148,893 (die)
+   * - ``route-13 d``
+     - ``fec9583`` with the trial's change
+     - ``leie_llc``
+     - floorplan to global route on t0's synthesis; fill buffer macros
+       both pins west, one low and one high; stopped after the global
+       route
+     - not read
+     - not read
+     - +10.0 after the tree (7,775 hold buffers)
+     - 18,574, 9,865 of it on M6
+     - not run
+     - 148,893 (die)
+   * - ``route-13 t1``
+     - ``f9f925b``
+     - ``leie_llc``
+     - tree to global route on t0's placement; scan chains reordered
+       leaf by leaf
+     - -110.9 at global route on its parasitics; -91.5 after the tree
+     - -7,697 (global route, its parasitics)
+     - +10.0 after the tree (3,114 hold buffers); -33.5 at global route
+     - 1,632, 861 of it on M6
+     - not run
+     - 148,893 (die)
+   * - ``route-13 t2``
+     - ``f9f925b`` with the delay cells set
+     - ``leie_llc``
+     - tree to global route on t0's placement; t1 and the delay cells in
+       the hold pass
+     - -123.6 at global route on its parasitics; -91.5 after the tree
+     - not read
+     - +10.0 after the tree (1,985 hold buffers)
+     - 1,387
+     - not run
+     - 148,893 (die)
+   * - ``route-13 e``
+     - ``bc6b565`` with the trial's change (committed as ``3c980bf``)
+     - ``leie_llc``
+     - floorplan to global route on t0's synthesis; t1's reorder and the
+       fill buffer macros in one column at the band's east end
+     - -84.5 at global route on its parasitics; -42.3 after the tree
+     - not read
+     - +10.0 after the tree (3,445 hold buffers)
+     - 293, 32 of it on M6, 252 from one port net
+     - not run
+     - 148,893 (die)
+   * - ``route-13``
+     - ``3c980bf``
+     - ``leie_llc``
+     - synthesis to global route by ``make`` on slice-7's layout and
+       final views; routing stage running
+     - -109.3 at global route on its parasitics; -52.8 after the tree
+     - -3,087 (global route, its parasitics)
+     - +10.0 after the tree (2,748 hold buffers); -37.0 at global route
+     - 553, 507 of it from two port nets
+     - not run
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``
