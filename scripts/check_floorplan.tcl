@@ -304,12 +304,15 @@ if { $level == "leie_slice" } {
 } else {
   # Ports 0 and 1 lie near the centre of the south edge: within 120 um of
   # it, the span that their 780 pins need on M7 (flow/leie_llc/pins.tcl).
+  # The clock pin stands on the west edge within 2 um of the band's middle,
+  # where the trunk starts in the band's first row (pins.tcl, route-5).
   set slice_box [[dict get $slices 3] getBBox]
   set groups [list \
     {cl0_* cl1_*} bottom [expr { $centre_x - 120 * $dbu }] [expr { $centre_x + 120 * $dbu }] \
     {cl2_* cl3_*} left   $band_low $band_high \
     {mesh_*}      top    [$slice_box xMin] [$slice_box xMax] \
-    {clk rst_n strap_cluster_id* scan_*} bottom [expr { $centre_x - 10 * $dbu }] [expr { $centre_x + 10 * $dbu }]]
+    {rst_n strap_cluster_id* scan_*} bottom [expr { $centre_x - 10 * $dbu }] [expr { $centre_x + 10 * $dbu }] \
+    {clk}         left   [expr { ($band_low + $band_high) / 2 - 2 * $dbu }] [expr { ($band_low + $band_high) / 2 + 2 * $dbu }]]
 }
 foreach {patterns side low high} $groups {
   set wrong {}
