@@ -202,8 +202,15 @@ macro's write data (``u_fill_buffer/u_half_1/u_macro/wd_in[128]``,
 -109.3 ps, from the response skid's ``head_valid`` in the centre), 24
 request crossbar write data registers and 24 mesh transmitter flit
 registers. The top's clock tree put the slices' mean at 507.0 ps and the
-top's registers' at 482.1 ps, and the SRAMs' pins at 471.0 ps. Its
-routing stage was started on this database; it is given in section 5.
+top's registers' at 482.1 ps, and the SRAMs' pins at 471.0 ps. The
+top's floorplan and scan check (``scripts/check_floorplan.tcl`` on
+route-13's ``3_place.odb``, as ``make leie_llc-check`` runs it) failed
+only ``pins/clk`` (61 of 62 passed): it still wanted the clock pin in the
+centre channel's mouth, where it stood before route-5. With the check
+holding the pin to the west edge at the band's middle (commit
+``d3e8810``) it passes 63 of 63, the 16 chains at 859 and 860 flops and
+all 13,755 flops chained. Its routing stage was started on this
+database; it is given in section 5.
 
 .. image:: leie_llc_route-13_grt.png
    :width: 420
