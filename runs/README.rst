@@ -469,13 +469,15 @@ on the fakeram abstracts, which are typical-only, and are estimates.
    * - ``route-13``
      - ``3c980bf``
      - ``leie_llc``
-     - synthesis to global route by ``make`` on slice-7's layout and
-       final views; routing stage running
-     - -109.3 at global route on its parasitics; -52.8 after the tree
+     - synthesis to detailed route by ``make`` on slice-7's layout and
+       final views; repair round's route running
+     - -157.7 on the round's extraction; -109.3 at global route on its
+       parasitics; -52.8 after the tree
      - -3,087 (global route, its parasitics)
-     - +10.0 after the tree (2,748 hold buffers); -37.0 at global route
+     - -32.5 on the round's extraction (1,575 hold buffers in the
+       round); +10.0 after the tree (2,748 hold buffers)
      - 553, 507 of it from two port nets
-     - not run
+     - 24 router violations after eight passes
      - 148,893 (die)
    * - ``route-9``
      - ``5da9534``

@@ -241,11 +241,61 @@ band's cells west of it, and the mesh pins (orange, north edge) ending
   without the delay cells, since its commands are shared with the
   slice's round (``flow/scripts/route_eco.tcl``).
 
-5. Not run
+5. Route-13's routing stage
+===========================
+
+``make leie_llc-final FLOW_CORES=12`` continued from route-13's global
+route. Its detailed route took 55 minutes for its eight passes:
+
+.. list-table:: Router's violations after each pass
+   :header-rows: 1
+
+   * - Run
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - route-13
+     - 42,330
+     - 10,409
+     - 8,596
+     - 794
+     - 289
+     - 83
+     - 24
+     - 24
+   * - route-11
+     - 47,010
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,451
+
+against 412 for route-10 after eight passes. The repair round then read
+its own extraction::
+
+    route_eco: round 1 of 1, extraction: setup -157.7 ps, hold -32.5 ps, slew/cap violations yes
+    route_eco: 3542 nets to route again
+
+(route-11: -250.8 ps and -83.9 ps, 11,620 nets; route-10: -173.9 ps and
+-70.4 ps). Slew repair found 158 slew violations; setup repair resized
+434 cells (336 by threshold only), cloned 4, swapped pins on 22, and
+left +7.2 ps as its worst figure against its 15 ps margin (RSZ-0062);
+hold repair inserted 1,575 buffers (route-11: 5,138) and reached its 15
+ps margin. The round's route of the 3,542 nets was in its first pass
+when this record was written.
+
+6. Not run
 ==========
 
-No trial went past global route. Route-13's routing stage (8 detailed
-route passes and the repair round, at 12 threads) was running when this
-record was written; nothing of route-13 has been judged by the detailed
-router, extracted or read by sign-off, and the own checks across both
+No trial went past global route. Route-13's round route, fill, final
+stage and GDS had not ended when this record was written; nothing of
+route-13 has been read by sign-off, and the own checks across both
 levels have not run on it.
