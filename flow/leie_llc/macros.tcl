@@ -91,50 +91,9 @@ foreach row [$block getRows] {
   }
 }
 
-# No rows lie east of the column's west edge. Rows left under, between and
-# over the macros would be pockets closed by the core's edge, and pdngen
-# could not join the one under the south macro (PDN-0179, trial e).
-set cut_x [expr { int($fill_x * $dbu) }]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box xMax] <= $cut_x } {
-    continue
-  }
-  lassign [$row getOrigin] origin_x origin_y
-  set site    [$row getSite]
-  set spacing [$row getSpacing]
-  set keep    [expr { max(0, ($cut_x - $origin_x) / $spacing) }]
-  set name    [$row getName]
-  set orient  [$row getOrient]
-  set dir     [$row getDirection]
-  odb::dbRow_destroy $row
-  if { $keep > 0 } {
-    odb::dbRow_create $block ${name}_c $site $origin_x $origin_y $orient $dir $keep $spacing
-  }
-}
-
-# Each fill buffer macro has some 520 pins on M4 along its pin edge, from
-# 0.05 um above its south corner up. In route-7, 896 of the router's 2,011
-# violations lay in a 30 by 22 um window around the west macro's south-west
-# corner, 176 of them in the 2 um square beside and below that corner,
-# where the band's cells stood against the rows' halo (runs/route-8.rst,
-# section 1). The rows stop 6.48 um from each pin edge (three times the
-# rows' halo), along the edge and that far past both of its corners, so
-# that the wires from the pins have room to turn before they meet a cell's
-# pins. A placement blockage there instead left the rows' end caps inside
-# it, and detailed placement failed its check (route-8 trial).
-set clearance [expr { int(6.48 * $dbu) }]
-foreach inst $fill_macros {
-  set box [$inst getBBox]
-  if { [$inst getOrient] == "R0" } {
-    set x0 [expr { [$box xMin] - $clearance }]
-    set x1 [$box xMin]
-  } else {
-    set x0 [$box xMax]
-    set x1 [expr { [$box xMax] + $clearance }]
-  }
-  set y0 [expr { [$box yMin] - $clearance }]
-  set y1 [expr { [$box yMax] + $clearance }]
+# Rows lose their sites between X0 and X1 where they overlap Y0 to Y1
+# (database units); the parts west and east of the cut stay.
+proc cut_rows { block x0 y0 x1 y1 } {
   set cut 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -160,5 +119,36 @@ foreach inst $fill_macros {
     }
     incr cut
   }
+  return $cut
+}
+
+# No rows lie east of the column's west edge. Rows left under, between and
+# over the macros would be pockets closed by the core's edge, and pdngen
+# could not join the one under the south macro (PDN-0179, trial e).
+cut_rows $block [expr { int($fill_x * $dbu) }] [$die yMin] [$die xMax] [$die yMax]
+
+# Each fill buffer macro has some 520 pins on M4 along its pin edge, from
+# 0.05 um above its south corner up. In route-7, 896 of the router's 2,011
+# violations lay in a 30 by 22 um window around the west macro's south-west
+# corner, 176 of them in the 2 um square beside and below that corner,
+# where the band's cells stood against the rows' halo (runs/route-8.rst,
+# section 1). The rows stop 6.48 um from each pin edge (three times the
+# rows' halo), along the edge and that far past both of its corners, so
+# that the wires from the pins have room to turn before they meet a cell's
+# pins. A placement blockage there instead left the rows' end caps inside
+# it, and detailed placement failed its check (route-8 trial).
+set clearance [expr { int(6.48 * $dbu) }]
+foreach inst $fill_macros {
+  set box [$inst getBBox]
+  if { [$inst getOrient] == "R0" } {
+    set x0 [expr { [$box xMin] - $clearance }]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr { [$box xMax] + $clearance }]
+  }
+  set y0 [expr { [$box yMin] - $clearance }]
+  set y1 [expr { [$box yMax] + $clearance }]
+  set cut [cut_rows $block $x0 $y0 $x1 $y1]
   puts [format "macros: %d rows stop 6.48 um from the pins of %s" $cut [$inst getName]]
 }

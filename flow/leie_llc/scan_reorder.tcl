@@ -4,15 +4,16 @@
 # The chains are stitched in placement order (scan_stitch.tcl), before the
 # tree exists, so neighbours on a chain sit on different leaves of the
 # top's tree. A shift path from a flop's QN to the next flop's SI then
-# crosses two leaves whose common path ends high in the H-tree: at the fast
-# corner the derates and the leaves' own spread left such a link up to 14
-# ps short of hold with its margin, and 6,153 of the 7,635 hold buffers
-# after the tree went onto SI pins (route-13 trial t0, 4_cts.odb). Here each
+# crosses two leaves whose common path ends high in the H-tree. At the fast
+# corner the leaves' own spread and the derates left one such link, read
+# in full, 14.4 ps short of hold, and 24.4 ps with the flow's 10 ps margin,
+# and 6,153 of the 7,635 hold buffers after the tree went onto SI pins
+# (route-13 trial t0, 4_cts.odb; runs/route-13.rst, section 1). Here each
 # chain keeps its flops, its head, its tail flop and the tail's
 # connection, and visits its flops leaf by leaf: the leaves in the order in
 # which the chain first reached them, and within a leaf in the chain's own
-# order. A link inside
-# one leaf shares the whole clock path but the leaf itself.
+# order. A link inside one leaf shares the whole clock path but the leaf
+# itself.
 #
 # A chain is read from its scan output back to its slice's scan output,
 # through any buffers that placement repair put on its nets. Buffers that
