@@ -145,7 +145,7 @@ A write returns one beat with ``clP_rsp_last`` high and data 0. Its status is 1,
 2.4 Order
 ---------
 
-Responses to requests from one port for the same line return in request order. Other responses may return in any order and are matched by tag. A read accepted after a write from the same port to the same line returns the written bytes, whether or not the write's response has been returned. Once a write's response has been returned, a read accepted later at any port of any cluster returns the written bytes or a later value.
+Responses to requests from one port for the same line return in request order. Other responses may return in any order and are matched by tag. A read accepted after a write from the same port to the same line returns the written bytes, whether or not the write's response has been returned. Requests from one port to one line take effect in request order, so a later read returns the value of the earlier read or a later one. Once a write's response has been returned, a read accepted later at any port of any cluster returns the written bytes or a later value.
 
 The slices share their response paths, so a port that holds ``clP_rsp_ready`` low can delay responses to other ports and the Data answers to remote GetS. No response is dropped. A cluster takes each response beat within a bounded time, and its ``clP_rsp_ready`` does not wait on the progress of its other requests.
 
@@ -154,7 +154,7 @@ The slices share their response paths, so a port that holds ``clP_rsp_ready`` lo
 
 A local hit returns its first beat 8 cycles after the handshake, so that ``clP_rsp_valid`` is high in cycle 8 when the handshake is in cycle 0. A request that reaches its slice in the wrong phase waits one cycle and returns its first beat after 9 cycles. Requests handshaken in even and in odd cycles therefore see one latency each, and which parity sees 8 cycles is not specified. A local hit is a request whose line is present in this cluster, as a home line or as a replica, with no open miss buffer entry for the line, no other lookup in its slice in the preceding two cycles, ``clP_rsp_ready`` high and no configuration in progress. A write to a writable home line that is present returns its response with the same latency.
 
-Each slice starts one lookup every two cycles, and each port returns one line every two cycles. With every port reading local hits spread evenly over the four slices and ``clP_rsp_ready`` held high, the block returns a sustained 128 bytes per cycle, which is 128 GB/s at 1.0 GHz. The workload run measures this figure and prints it as ``FIGURE peak_gbps``, and it prints the worst uncontended first-beat latency as ``FIGURE hit_latency_cycles``.
+Each slice starts one lookup every two cycles, and each port returns one line every two cycles. With the four ports reading local hits in four different slices at every request (for example port P in slice P) and ``clP_rsp_ready`` held high, the block returns a sustained 128 bytes per cycle, which is 128 GB/s at 1.0 GHz. The workload run measures this figure and prints it as ``FIGURE peak_gbps``, and it prints the worst uncontended first-beat latency as ``FIGURE hit_latency_cycles``.
 
 3. Mesh Link
 ============
@@ -241,7 +241,8 @@ The payload of each message is given in the following table. Line bytes are numb
 | Config                 | 0    | [1:0] rot_id, [5:2] way_disable, [6] repl_enable, [7]    |
 |                        |      | flush                                                    |
 +------------------------+------+----------------------------------------------------------+
-| MemWrite               | 0    | [39:0] line address                                      |
+| MemWrite               | 0    | [39:0] line address, with bits [5:0] sent as zero and    |
+|                        |      | ignored                                                  |
 +------------------------+------+----------------------------------------------------------+
 | MemWrite               | 1, 2 | line bytes 0 to 31, then bytes 32 to 63                  |
 +------------------------+------+----------------------------------------------------------+
@@ -269,7 +270,7 @@ The block relies on the following properties of the mesh, the memory and the sen
 4. Config reaches this cluster with its own number as destination and may come from any node. ConfigAck goes back to the source of the Config.
 5. A Config may arrive at any time after reset. One that arrives during the reset walk is taken when the walk has ended (Leie-LLC Specification, section 7).
 
-A received MemRead, MemWrite or ConfigAck, and a flit of types 12 to 15, is dropped, and its credit is still returned.
+A received MemRead, MemWrite or ConfigAck is dropped, and its credit is still returned. A flit of types 12 to 15 is taken as a response-channel flit, dropped, and its credit is returned on channel 2.
 
 4. Configuration Registers
 ==========================
@@ -290,10 +291,11 @@ The block has no register file. Its configuration registers are written by Confi
 |                 |       |       |             | installed                                    |
 +-----------------+-------+-------+-------------+----------------------------------------------+
 | flush           |       |       | [7]         | not stored, every way is emptied before      |
-|                 |       |       |             | ConfigAck                                    |
+|                 |       |       |             | ConfigAck, and the packet's other fields are |
+|                 |       |       |             | applied as in any packet                     |
 +-----------------+-------+-------+-------------+----------------------------------------------+
 
-A packet is handled as given in the Leie-LLC Specification, section 7. At the ports, ``clP_req_ready`` goes low at every port six cycles after the Config flit, the requests accepted before it went low complete under the old configuration, and ``clP_req_ready`` returns two cycles after the ConfigAck flit. Mesh requests and Invs are served throughout. A packet with all four way_disable bits set empties the ways it newly disables, way 0 included, and way 0 then still receives new lines, so that home lines always have a place. A packet that changes nothing is acknowledged without a walk. A packet that arrives during the reset walk is taken when the walk has ended.
+A packet is handled as given in the Leie-LLC Specification, section 7. At the ports, ``clP_req_ready`` goes low at every port six cycles after the Config flit, the requests accepted before it went low complete under the old configuration, and ``clP_req_ready`` returns two cycles after the ConfigAck flit. Mesh requests and Invs are served throughout. A packet with all four way_disable bits set empties the ways it newly disables, way 0 included, and way 0 then still receives new lines, so that home lines always have a place. A walk is made only when the rotational ID changes, replication is turned off, a way is newly disabled or flush is set. Any other packet is acknowledged without a walk. A packet that arrives during the reset walk is taken when the walk has ended.
 
 5. Reset at the Ports
 =====================

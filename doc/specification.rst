@@ -128,7 +128,7 @@ The reset walk (section 9) writes each set word with every field zero except the
 2.4 Replacement
 ---------------
 
-The four LRU ages of a set are always a permutation of 0 to 3, where 0 marks the most recently used way. A read hit, a write hit on a home line, a remote GetS hit and the install of a line set that way's age to 0 and add one to the age of every way whose age was smaller. Other lookups leave the ages unchanged.
+The four LRU ages of a set are always a permutation of 0 to 3, where 0 marks the most recently used way. A read hit, a write hit on a home line (from a port or a remote WriteReq), a remote GetS hit and the install of a line set that way's age to 0 and add one to the age of every way whose age was smaller. Other lookups leave the ages unchanged.
 
 The victim of a fill is chosen among the ways that are neither disabled by configuration nor busy. When configuration disables all four ways, way 0 still takes new lines, so that home lines always have a place. The victim is taken from the first class that is not empty in the following order, and within that class it is the way with the highest age:
 
@@ -606,7 +606,7 @@ A Config packet addressed to this cluster sets the rotational ID, the disabled w
 
 1. Stop. The decoder takes the packet from its queue and applies the new ``way_disable`` at once, so a newly disabled way gets no further allocation from cycle 4 in the slices. ``clP_req_ready`` is low at every port from cycle 6. Mesh requests and Invs continue to be served.
 2. Drain. The decoder waits until every cluster request already accepted has finished and every upgrade open at the packet's arrival has ended. A request has finished when its last beat has entered the port response buffer. The upgrades open at arrival are the busy engine entries and any upgrade in the engine's input register. Requests that arrive later from the mesh, and the upgrades they open, are not waited for, so steady remote traffic cannot prolong the drain.
-3. Apply. Two cycles after the drain is complete, the new rotational ID and replication enable take effect, and one cycle later ``walk_start`` starts a walk of all 64 sets in every slice. The walk invalidates every replica when the rotational ID changed or replication was turned off, and empties the newly disabled ways. A flush empties every way, writing back dirty home lines, invalidating the sharers of home lines and dropping replicas, and the ways stay enabled. When nothing changes, no walk is made. Each walk lookup starts at most one eviction, and a set is looked up again until none of its lines needs one.
+3. Apply. Two cycles after the drain is complete, the new rotational ID and replication enable take effect, and one cycle later ``walk_start`` starts a walk of all 64 sets in every slice. The walk invalidates every replica when the rotational ID changed or replication was turned off, and empties the newly disabled ways. A flush empties every way, writing back dirty home lines, invalidating the sharers of home lines and dropping replicas, and the packet's other fields are applied as in any packet. A walk is made only when the rotational ID changes, replication is turned off, a way is newly disabled or flush is set. Any other packet is acknowledged without a walk. Each walk lookup starts at most one eviction, and a set is looked up again until none of its lines needs one.
 4. Acknowledge. A slice raises ``walk_done`` when its walk has passed set 63 and no outgoing slot holds an eviction or writeback. ConfigAck goes to the packet's source three cycles after the last ``walk_done``, once ``mesh_tx`` has a response-channel credit and gives it its turn. The cluster ports reopen two cycles after the ConfigAck flit.
 
 The time from the Config flit to the ConfigAck flit is about 10 + D + W + 3 + A cycles, with the terms given in the following table.
@@ -626,7 +626,7 @@ The time from the Config flit to the ConfigAck flit is about 10 + D + W + 3 + A 
 |        | cycles while the router returns credits                                  |
 +--------+--------------------------------------------------------------------------+
 
-The testbench checks every ConfigAck against a bound of 6,000 cycles after its Config, which is the verified figure. The slowest packet of the ``+test=config`` run took 1,079 cycles.
+The time has no fixed bound, because the drain and acknowledge terms grow with the clusters' response stalls, the memory and InvAck latencies and the packets queued ahead. The testbench checks every ConfigAck against a bound of 6,000 cycles after its Config, with memory and InvAck latencies of 2 to 300 cycles. The slowest packet of the ``+test=config`` run took 1,068 cycles.
 
 The mesh is served during the drain because two clusters configured at the same time would otherwise each hold the other's GetS. The drain waits for every accepted cluster request, because a request accepted before a change of rotational ID was sent to the slice of the old ID, and after the change another address would hit its line.
 
@@ -649,7 +649,7 @@ The block has one clock port ``clk`` and no generated or asynchronous clocks. Th
 
 Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with 5% OCV derates. The clock tree has an insertion delay of at most 580 ps and a skew of at most 100 ps among the port registers. Clock gates are ICG cells behind the ``leie_clock_gate`` wrapper.
 
-Each level's clock tree is built from BUFx12_ASAP7_75t_L cells by the flow's tree builder, with clock wires estimated on M5. The SRAMs' clock pins stand at the far ends of the macros, and the slices bring their own insertion delay, so on the builder's macro tree either would set the latency to which the clock gates and all registers are balanced. Their clock pins are therefore taken off the clock net before the tree is built. Each group (the SRAMs, and at the top the slices) then gets a branch of its own: a trunk buffer beside the clock port, delay buffers ahead of it, and one buffer beside each macro's clock pin. Delay buffers are added until the group is clocked at most 20 ps ahead of the registers' mean arrival at SS. A slice counts with the mean of its own tree's arrivals, taken from the minimum and maximum clock tree paths of its timing view, and its branch stops growing where the slice's latest register would come within 40 ps of the 580 ps insertion limit. An SRAM clocked a little early needs less hold delay on its write data pins, and its address paths lose no more than the lead.
+The slice's clock tree is built from BUFx12_ASAP7_75t_L cells by the flow's tree builder, with clock wires estimated on M5. The top's tree is built by the flow's own script, and the tree builder is not run for it. Each clock gate's registers are split by place into leaves, each leaf gets a copy of its gate at its centre (a leaf buffer for ungated registers), and an H-tree of BUFx12_ASAP7_75t_L buffers over the band drives the leaves from a trunk that starts at the clock pin. The SRAMs' clock pins stand at the far ends of the macros, and the slices bring their own insertion delay, so on a shared tree either would set the latency to which the clock gates and all registers are balanced. Their clock pins are therefore taken off the clock net before the tree is built. Each group (the SRAMs, and at the top the slices) then gets a branch of its own: a trunk buffer beside the clock port, delay buffers ahead of it, and one buffer beside each macro's clock pin. Delay buffers are added until the group is clocked at most 20 ps ahead of the registers' mean arrival at SS. A slice counts with the mean of its own tree's arrivals, taken from the minimum and maximum clock tree paths of its timing view, and its branch stops growing where the slice's latest register would come within 40 ps of the 580 ps insertion limit. An SRAM clocked a little early needs less hold delay on its write data pins, and its address paths lose no more than the lead.
 
 The port budgets of the base design and of the change order are given in the following table as external delays in mode ``func``. In mode ``shift`` every port has 4.0 ns of input and output delay. Ports are driven by a BUFx4_ASAP7_75t_R cell and loaded with 5 fF.
 
@@ -674,7 +674,7 @@ The reset ``rst_n`` is synchronous and active low. Two flops near its pin reset 
 
 The outputs ``clP_req_ready``, ``clP_rsp_valid``, ``mesh_out_valid`` and ``mesh_in_credit`` come from flops that the first edge sampling ``rst_n`` low clears, so they are low from the second cycle of reset. A transfer at that first edge is discarded, because the same edge resets the logic behind the port, and the chip must not count on it. Gating these outputs with the pin itself was tried and rejected, because the path from ``rst_n`` through a gate to the output pins cannot meet the port budgets of 400 ps in and 400 ps out (run ``place-1``). Flits on ``mesh_in`` are ignored while ``rst_n`` is low. Requests and messages in flight are lost. ``clP_rsp_tag``, ``clP_rsp_last`` and ``clP_rsp_status`` are reset to 0.
 
-Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set every two cycles, and raises ``init_done`` 133 cycles after its ``rst_n`` rises. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until every slice has ended its walk and rises in cycle 139, a few cycles later when mesh requests waited for the walk. Mesh requests and Invs that arrive during the walk wait in the input buffers and slice queues and are served after it. A Config that arrives during the walk is taken when the walk has ended (section 7).
+Cycle 0 is the first cycle in which ``rst_n`` is high. After reset each slice clears its tag macro by a walk of all 64 sets, one set every two cycles, and raises ``init_done`` once its walk has ended and no lookup is in its pipeline. That is 133 cycles after its ``rst_n`` rises when nothing waited, and later when mesh requests or Invs waited for the walk. The data and check-bit macros are not cleared, because a line becomes valid only when a fill has written all of it. ``clP_req_ready`` stays low until every slice has ended its walk and rises in cycle 139, a few cycles later when mesh requests waited for the walk. Mesh requests and Invs that arrive during the walk wait in the input buffers and slice queues and are served after it. A Config that arrives during the walk is taken when the walk has ended (section 7).
 
 Neither end of the mesh link sends a credit pulse before cycle 8, which is later than the internal reset delay of either end. ``mesh_tx`` starts with zero credits and counts the router's pulses. ``mesh_rx`` returns four pulses on each channel, in cycles 8 to 11. The router's end of the link is reset with ``rst_n``, so a reset of the block also restarts the router's credit state. The procedure before a reset of this block alone is given in section 7.
 
@@ -779,27 +779,34 @@ The pin channels are 8.64 um wide, and the pairs stand 2.16 um apart. Soft block
 11.4 Band and Pins
 ------------------
 
-The band holds all top-level cells. The two fill buffer macros stand in its east half as a mirrored pair (MY and R0), centred in the band's height, with their pins facing a shared 8.64 um channel. The top routes on M1 to M7, so it crosses a slice only on M7.
+The band holds all top-level cells. The two fill buffer macros stand in one column at the band's east end, flush with the core's east edge and 4.32 um inside the band's south and north edges, both in orientation R0 with their pins west. No rows lie east of the column's west edge. The top routes on M1 to M7, so it crosses a slice only on M7.
 
 The pins of the base design are placed as given in the following table.
 
 +--------------------------------+--------+--------------------------------+------------+
 | Ports                          | Edge   | Place                          | Layers     |
 +================================+========+================================+============+
-| ``cl0_*``, ``cl1_*``           | south  | within 60 um of the middle of  | M7         |
-|                                |        | the centre channel             |            |
+| ``cl0_*``, ``cl1_*``           | south  | port 0 west and port 1 east of | M7         |
+|                                |        | the centre channel, each       |            |
+|                                |        | within 110 um of it, and the   |            |
+|                                |        | response handshake pins within |            |
+|                                |        | 6 um of it                     |            |
 +--------------------------------+--------+--------------------------------+------------+
-| ``clk``, ``rst_n``,            | south  | in the mouth of the centre     | M7         |
+| ``rst_n``,                     | south  | in the mouth of the centre     | M7         |
 | ``strap_cluster_id``,          |        | channel                        |            |
 | ``scan_en``, ``scan_in``,      |        |                                |            |
 | ``scan_out``                   |        |                                |            |
 +--------------------------------+--------+--------------------------------+------------+
+| ``clk``                        | west   | within 2 um of the band's      | M4 and M6  |
+|                                |        | middle                         |            |
++--------------------------------+--------+--------------------------------+------------+
 | ``cl2_*``, ``cl3_*``           | west   | within the band                | M4 and M6  |
 +--------------------------------+--------+--------------------------------+------------+
-| ``mesh_*``                     | north  | above slice 3                  | M7         |
+| ``mesh_*``                     | north  | above slice 3, west of the     | M7         |
+|                                |        | fill buffer column             |            |
 +--------------------------------+--------+--------------------------------+------------+
 
-Ports 0 and 1 reach the band through the centre channel, helped by M7 over the south slices. The clock enters at the middle of the die. The mesh pins reach the band on M7 over slice 3.
+Ports 0 and 1 reach the band through the centre channel, helped by M7 over the south slices. The clock enters at the band's west end, where the trunk starts in the band's first row. The mesh pins reach the band on M7 over slice 3.
 
 11.5 Change Order
 -----------------
