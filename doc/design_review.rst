@@ -63,7 +63,8 @@ The findings are given in the following table.
 |     | meet at the die centre.                  |          | beside the centre channel.             |                                |
 +-----+------------------------------------------+----------+----------------------------------------+--------------------------------+
 | R13 | Change-order mesh pins spread over the   | minor    | Pins packed from the centre of the     | ``leie_llc-eco`` global route  |
-|     | east edge overflow the 10 um channel.    |          | east edge northward.                   | without overflow               |
+|     | east edge overflow the 10 um channel.    |          | east edge northward.                   | without overflow, planned; the |
+|     |                                          |          |                                        | change order is not started    |
 +-----+------------------------------------------+----------+----------------------------------------+--------------------------------+
 | M1  | The stock SRAM models OR new data into a | serious  | The project's own SRAM models, in      | ``+test=write_merge``, writes  |
 |     | word, and the 64x256 model is an empty   |          | which a write replaces the word.       | of ones then zeros             |

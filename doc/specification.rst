@@ -859,7 +859,8 @@ The sign-off configurations are given in the following table.
 | ``leie_llc``     | ``leie_llc``   | base    | the top with four slices                             |
 +------------------+----------------+---------+------------------------------------------------------+
 | ``leie_llc-eco`` | ``leie_llc``   | ``eco`` | the change order, with its own [frozen] table and    |
-|                  |                |         | the eco port budgets of section 8                    |
+|                  |                |         | the eco port budgets of section 8, planned and not   |
+|                  |                |         | yet written, since the change order is not started   |
 +------------------+----------------+---------+------------------------------------------------------+
 
 Every configuration uses the clocks ``core_clk`` in mode ``func`` and ``scan_clk`` in mode ``shift``. The locked limits hold the clocks by mode, the cell ceilings (44,000 for a slice and 32,000 for the top's own logic), the top's port budgets, the drop limits, the routing layers, the macro powers and two goals on the workload run. The workload run prints ``FIGURE peak_gbps`` and ``FIGURE hit_latency_cycles``, whose goals follow from the throughput and latency in the Leie-LLC Interface Specification, section 2.5. The project's own scripts measure utilization, skew at the port registers, clock insertion delay, the SLVT share (at most 32% of cells), flat timing across the hierarchy, the scan shift through every chain and the four-state reset simulation.
