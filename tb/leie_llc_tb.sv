@@ -129,6 +129,7 @@ module leie_llc_tb;
   longint           stop_at;
   longint           cycle_limit;
   string            test_name;
+  string            tests [$];
   int               seed;
   logic [4:0]       our;
 
@@ -1577,6 +1578,215 @@ module leie_llc_tb;
   endtask
 
   // ==========================================================================
+  // Smallest router buffers: Data and MemWrite behind later beats
+  // ==========================================================================
+  // A Data or MemWrite leaves its slice only after the beats of its line are
+  // credited back from the skid buffer. Each test keeps one of them in the
+  // slice's own queue while more than 16 later beats are credited back, and
+  // then returns the router's credits.
+
+  // The router's buffers are counted from a reset of the link, so a run that
+  // has already started resets the block to change them.
+  task automatic router_buffers(int request, int invalidation, int response);
+    mesh.router_depth = '{request, invalidation, response};
+    if (model.now < model.reset_until) begin
+      mesh.restart();
+    end else begin
+      reset_block(RESET_MINIMUM);
+    end
+  endtask
+
+  task automatic test_held_data();
+    logic [39:0] lines [8];
+    logic [39:0] replica;
+    int          requester [4];
+    int          request [4];
+    bit          answered [4];
+    int          count;
+    int          sent;
+    longint      start;
+    int          s;
+    router_buffers(6, 6, 2);
+    start_block();
+    s = 2;
+
+    // eight home lines installed
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = home_line(260 + i, 8 + i, s);
+      read(i % 4, lines[i]);
+    end
+    settle("eight home lines");
+
+    // response buffers kept, four GetS hit
+    mesh.hold_channel[2] = 1'b1;
+    sent                 = mesh.flits_from_dut[2];
+    for (int i = 0; i < 4; i++) begin
+      requester[i] = other(our + 1 + i);
+      void'(model.cluster_request(requester[i], lines[i], 1'b0, '0, '0));
+      request[i] = model.agent_pending[line_key(lines[i]) * 32 + longint'(requester[i])];
+    end
+    tick(100);
+    if (mesh.flits_from_dut[2] - sent != 2) begin
+      model.fail($sformatf("held Data in slice %0d: %0d response flits sent on two router buffers, expected one Data",
+                           s, mesh.flits_from_dut[2] - sent));
+    end
+
+    // 24 local beats
+    for (int i = 0; i < 12; i++) begin
+      read(i % 4, lines[4 + (i % 4)]);
+    end
+    wait_ports("local hits");
+
+    // Inv queued behind the Data
+    replica = replica_line(other(our + 7), 260, 20, s);
+    if (!model.home_probe(replica)) begin
+      model.fail($sformatf("bench: home of %h busy", replica));
+    end
+    tick(50);
+
+    // response credits returned
+    mesh.hold_channel[2] = 1'b0;
+    answered             = '{default: 1'b0};
+    start                = model.now;
+    do begin
+      tick();
+      count = 0;
+      for (int i = 0; i < 4; i++) begin
+        answered[i] |= !(model.agent_message.exists(request[i]) && !model.agent_answered[request[i]]);
+        count += answered[i];
+      end
+    end while (((count < 4) || model.home_busy.exists(line_key(replica))) && (model.now - start < ANSWER_LIMIT));
+    for (int i = 0; i < 4; i++) begin
+      if (!answered[i]) begin
+        model.fail($sformatf("held Data in slice %0d: GetS for %h from cluster %0d not answered %0d cycles %s", s,
+                             lines[i], requester[i], ANSWER_LIMIT, "after the router returned its response credits"));
+      end
+    end
+    if (model.home_busy.exists(line_key(replica))) begin
+      model.fail($sformatf("held Data in slice %0d: no InvAck for %h %0d cycles %s", s, replica, ANSWER_LIMIT,
+                           "after the router returned its response credits"));
+    end
+    settle("held Data");
+  endtask
+
+  // The MemRead of another slice takes the router's three buffers, so the
+  // three writebacks of slice s fill its mesh_tx queue and its own queue.
+  task automatic test_held_memwrite();
+    logic [39:0] dirty [12];
+    logic [39:0] fills [$];
+    logic [39:0] hits [4];
+    int          sent;
+    int          earlier;
+    longint      start;
+    int          s;
+    int          neighbour;
+    router_buffers(6, 3, 2);
+    start_block();
+    s         = 1;
+    neighbour = 3;
+
+    // three full sets of dirty lines
+    for (int set = 0; set < 3; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        dirty[4 * set + way] = home_line(280 + way, 16 + set, s);
+        write(way, dirty[4 * set + way], random_word());
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      hits[i] = home_line(290, 24 + i, s);
+      read(i, hits[i]);
+    end
+    settle("dirty sets");
+
+    // one miss in each set, MemData held
+    mesh.hold_kind[MSG_MEM_DATA] = 1'b1;
+    for (int set = 0; set < 3; set++) begin
+      fills.push_back(home_line(285, 16 + set, s));
+      read(set, fills[set]);
+    end
+    wait_misses_open(fills, $sformatf("held MemWrite in slice %0d", s));
+
+    // MemRead delivered, every credit back
+    start = model.now;
+    while (((mesh.network.size() > 0) || (mesh.dut_credit[1] != mesh.router_depth[1])) &&
+           (model.now - start < ANSWER_LIMIT)) begin
+      tick();
+    end
+
+    // invalidation buffers kept and taken
+    mesh.hold_channel[1] = 1'b1;
+    sent                 = mesh.flits_from_dut[1];
+    for (int i = 0; i < 3; i++) begin
+      void'(model.cluster_request(other(our + 1 + i), home_line(295 + i, 30 + i, neighbour), 1'b0, '0, '0));
+    end
+    start = model.now;
+    while ((mesh.flits_from_dut[1] - sent < 3) && (model.now - start < ANSWER_LIMIT)) begin
+      tick();
+    end
+    if (mesh.flits_from_dut[1] - sent != 3) begin
+      model.fail($sformatf("held MemWrite in slice %0d: %0d MemRead of slice %0d sent on three router buffers", s,
+                           mesh.flits_from_dut[1] - sent, neighbour));
+    end
+
+    // fills evict
+    earlier                      = model.seen_kind[MSG_MEM_WRITE];
+    mesh.hold_kind[MSG_MEM_DATA] = 1'b0;
+    wait_ports("fills");
+
+    // 20 local beats
+    for (int i = 0; i < 10; i++) begin
+      read(i % 4, hits[i % 4]);
+    end
+    wait_ports("local hits");
+    tick(50);
+
+    // invalidation credits returned
+    mesh.hold_channel[1] = 1'b0;
+    start                = model.now;
+    while ((model.seen_kind[MSG_MEM_WRITE] - earlier < 3) && (model.now - start < ANSWER_LIMIT)) begin
+      tick();
+    end
+    if (model.seen_kind[MSG_MEM_WRITE] - earlier != 3) begin
+      model.fail($sformatf("held MemWrite in slice %0d: %0d of 3 MemWrite sent %0d cycles %s", s,
+                           model.seen_kind[MSG_MEM_WRITE] - earlier, ANSWER_LIMIT,
+                           "after the router returned its invalidation credits"));
+    end
+
+    // evicted lines read again
+    for (int i = 0; i < 12; i++) begin
+      read(i % 4, dirty[i]);
+    end
+    settle("held MemWrite");
+  endtask
+
+  // ==========================================================================
+  // GetS payload: reads that carry write data and byte enables
+  // ==========================================================================
+  // The mesh model checks the unused payload bits of every flit.
+  task automatic test_gets_payload();
+    logic [1:0] codes [3];
+    int         earlier;
+    start_block();
+    earlier = model.seen_kind[MSG_GETS];
+    codes   = '{OP_FETCH, OP_READ, 2'd3};
+
+    // data read of an absent replica line
+    port[0].push(make_request(replica_line(other(our + 2), 300, 5, 0), OP_READ, 64'h1f68_51bb_f1cb_09a4, 8'hfe));
+    wait_ports("data read");
+
+    // every port and read code
+    for (int p = 0; p < 4; p++) begin
+      foreach (codes[c]) begin
+        port[p].push(make_request(replica_line(other(our + 3 + c), 301 + p, 6 + c, p), codes[c], '1, 8'hff));
+      end
+    end
+    wait_ports("reads");
+    if (model.seen_kind[MSG_GETS] - earlier != 13) begin
+      model.fail($sformatf("%0d GetS sent for 13 reads of absent replica lines", model.seen_kind[MSG_GETS] - earlier));
+    end
+  endtask
+
+  // ==========================================================================
   // Protocol model counterexamples: a fill and an Inv behind a full miss buffer
   // ==========================================================================
   // Each sequence follows the model's trace message by message. Every entry
@@ -2027,8 +2237,44 @@ module leie_llc_tb;
       "deadlock":         return 5'd14;
       "secded":           return 5'd27;
       "full_miss_buffer": return 5'd25;
+      "held_data":        return 5'd10;
+      "held_memwrite":    return 5'd19;
+      "gets_payload":     return 5'd28;
       default:            return 5'd5;
     endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":         test_workload();
+      "random":           test_random();
+      "write_merge":      test_write_merge();
+      "eviction":         test_eviction();
+      "upgrade":          test_upgrade();
+      "inv_race":         test_inv_race();
+      "reset":            test_reset();
+      "config":           test_config();
+      "poison":           test_poison();
+      "deadlock":         test_deadlock();
+      "secded":           test_secded();
+      "full_miss_buffer": test_full_miss_buffer();
+      "held_data":        test_held_data();
+      "held_memwrite":    test_held_memwrite();
+      "gets_payload":     test_gets_payload();
+      default:            model.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // tests of one run, separated by commas
+  function automatic void split_tests(string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if ((i == text.len()) || (text[i] == ",")) begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
   endfunction
 
   initial begin
@@ -2056,7 +2302,8 @@ module leie_llc_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    our              = cluster_for(test_name);
+    split_tests(test_name, tests);
+    our              = cluster_for(tests[0]);
     strap_cluster_id = our;
     cycle_limit      = 200000;
     model            = new(our);
@@ -2068,23 +2315,10 @@ module leie_llc_tb;
     $display("test %s, cluster %0d", test_name, our);
     started = 1'b1;
 
-    case (test_name)
-      "workload":         test_workload();
-      "random":           test_random();
-      "write_merge":      test_write_merge();
-      "eviction":         test_eviction();
-      "upgrade":          test_upgrade();
-      "inv_race":         test_inv_race();
-      "reset":            test_reset();
-      "config":           test_config();
-      "poison":           test_poison();
-      "deadlock":         test_deadlock();
-      "secded":           test_secded();
-      "full_miss_buffer": test_full_miss_buffer();
-      default:            model.fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    settle("end of test");
+    foreach (tests[i]) begin
+      run_test(tests[i]);
+      settle($sformatf("end of test %s", tests[i]));
+    end
     tick(20);
     $display("checked %0d lines, %0d writes, %0d mesh messages, %0d ConfigAck", model.checked_lines,
              model.checked_writes, model.checked_messages, model.config_acks);

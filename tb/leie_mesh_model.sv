@@ -16,6 +16,7 @@ package leie_mesh_model_pkg;
     // Link from the block
     // ========================================================================
     int            dut_credit [3];          // credits the block holds now
+    int            router_depth [3];        // router buffers per channel, set at a reset
     longint        entry_free [int][$];     // router entries waiting to be freed, by cycle
     bit            entry_initial [int][$];
     bit            hold_channel [3];
@@ -85,6 +86,9 @@ package leie_mesh_model_pkg;
       foreach (hold_kind[k]) begin
         hold_kind[k] = 1'b0;
       end
+      foreach (router_depth[v]) begin
+        router_depth[v] = ROUTER_DEPTH;
+      end
       restart();
     endfunction
 
@@ -99,7 +103,7 @@ package leie_mesh_model_pkg;
         hold_channel[v]   = 1'b0;
         entry_free[v].delete();
         entry_initial[v].delete();
-        for (int e = 0; e < ROUTER_DEPTH; e++) begin
+        for (int e = 0; e < router_depth[v]; e++) begin
           entry_free[v].push_back(model.reset_until + CREDIT_START + e);
           entry_initial[v].push_back(1'b1);
         end
@@ -197,6 +201,10 @@ package leie_mesh_model_pkg;
       end
       if (header[31:25] != '0) begin
         model.fail($sformatf("%s header bits 31:25 not zero", kind_name(kind)));
+      end
+      if ((payload & unused_payload(kind, beat)) != '0) begin
+        model.fail($sformatf("%s flit %0d: unused payload bits not zero (%h)", kind_name(kind), beat,
+                             payload & unused_payload(kind, beat)));
       end
 
       // credit of the flit's channel

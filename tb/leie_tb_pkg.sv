@@ -88,6 +88,34 @@ package leie_tb_pkg;
     endcase
   endfunction
 
+  // payload bits sent as zero
+  function automatic logic [255:0] unused_payload(logic [3:0] kind, int beat);
+    logic [255:0] mask;
+    mask = '1;
+    case (kind)
+      MSG_GETS, MSG_INV, MSG_MEM_READ: begin
+        mask[39:6] = '0;
+      end
+      MSG_WRITE_REQ: begin
+        mask[39:3]   = '0;
+        mask[135:64] = '0;
+      end
+      MSG_MEM_WRITE: begin
+        if (beat == 0) begin
+          mask[39:6] = '0;
+        end else begin
+          mask = '0;
+        end
+      end
+      MSG_DATA, MSG_MEM_DATA: begin
+        mask = '0;
+      end
+      default: begin
+      end
+    endcase
+    return mask;
+  endfunction
+
   function automatic bit known_kind(logic [3:0] kind);
     return kind <= MSG_CONFIG_ACK;
   endfunction
