@@ -524,8 +524,8 @@ module leie_slice_control
       next.channel                   = VC_REQUEST;
       next_data.message.kind         = replica_write ? MSG_WRITE_REQ : MSG_GETS;
       next_data.message.destination  = request.address[18:14];
-      next_data.message.write_data   = request.write_data;
-      next_data.message.byte_enable  = request.byte_enable;
+      next_data.message.write_data   = replica_write ? request.write_data : 64'd0;
+      next_data.message.byte_enable  = replica_write ? request.byte_enable : 8'd0;
       next_data.message.address[5:3] = replica_write ? request.address[5:3] : 3'd0;
     end
     if (home_miss) begin
