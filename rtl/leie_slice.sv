@@ -195,8 +195,7 @@ module leie_slice
 
   logic [3:0]            response_space;
   logic                  response_empty;
-  logic [4:0]            beats_pushed;
-  logic [4:0]            beats_credited;
+  logic [3:0]            beats_waiting;
   logic [2:0][1:0]       channel_space;
 
   logic                  clear_active;
@@ -459,8 +458,7 @@ module leie_slice
     .beat           (beat),
     .space          (response_space),
     .empty          (response_empty),
-    .beats_pushed   (beats_pushed),
-    .beats_credited (beats_credited),
+    .beats_waiting  (beats_waiting),
     .sresp_valid    (sresp_valid),
     .sresp_dest     (sresp_dest),
     .sresp_slot     (sresp_slot),
@@ -475,11 +473,12 @@ module leie_slice
   message_t message;
 
   // A message leaves the pipeline in cycle 6, with the poison of its line
-  // and the count of response beats up to and including its own.
+  // and the number of response beats not yet credited back, up to and
+  // including its own.
   always_comb begin
-    message          = outcome_data.message;
-    message.poison   = message_poison;
-    message.beat_count = beats_pushed + 5'(beat_valid);
+    message             = outcome_data.message;
+    message.poison      = message_poison;
+    message.beats_ahead = beats_waiting + 4'(beat_valid);
   end
 
   leie_slice_outbound u_outbound (
@@ -489,7 +488,7 @@ module leie_slice
     .push           (issue_cycle & outcome.valid & outcome.message),
     .channel        (outcome.channel),
     .message        (message),
-    .beats_credited (beats_credited),
+    .beat_credit    (sresp_credit),
     .space          (channel_space),
     .smsg_valid     (smsg_valid),
     .smsg_type      (smsg_type),

@@ -14,7 +14,7 @@ module leie_slice_outbound
   input  logic            push,
   input  logic [1:0]      channel,
   input  message_t        message,
-  input  logic [4:0]      beats_credited,
+  input  logic            beat_credit,
   output logic [2:0][1:0] space,
 
   // slice message register
@@ -48,7 +48,6 @@ module leie_slice_outbound
     logic [39:6] address;
     logic [3:0]  slot;
     logic [1:0]  poison;
-    logic [4:0]  beat_count;
   } memory_record_t;
 
   typedef struct packed {
@@ -57,7 +56,6 @@ module leie_slice_outbound
     logic [5:0]  id;
     logic [1:0]  slot;
     logic [1:0]  poison;
-    logic [4:0]  beat_count;
   } response_record_t;
 
   // response kinds
@@ -92,7 +90,6 @@ module leie_slice_outbound
     memory_in.address  = message.address[39:6];
     memory_in.slot     = message.slot;
     memory_in.poison   = message.poison;
-    memory_in.beat_count = message.beat_count;
 
     case (message.kind)
       MSG_DATA:      response_in.kind = RESPONSE_DATA;
@@ -103,7 +100,6 @@ module leie_slice_outbound
     response_in.id          = message.id;
     response_in.slot        = message.slot[1:0];
     response_in.poison      = message.poison;
-    response_in.beat_count    = message.beat_count;
   end
 
   // ==========================================================================
@@ -167,25 +163,70 @@ module leie_slice_outbound
   );
 
   // ==========================================================================
-  // Send order
+  // Beats ahead
   // ==========================================================================
   // Data and MemWrite wait until the beats of their line have left the top's
   // skid buffer, so the fill buffer holds the line before mesh_tx reads it.
+  // Beats are credited back in the order they were pushed, so a message waits
+  // for the number of beats that were not yet credited when it was pushed,
+  // its own included. Each entry of the memory and response queues counts
+  // these down to zero with every credit, whether it is the head or waits
+  // behind it, and stays at zero however long it waits.
+  localparam int AHEAD_POINTER_BITS = (MESSAGE_DEPTH > 1) ? $clog2(MESSAGE_DEPTH) : 1;
+  localparam logic [AHEAD_POINTER_BITS-1:0] AHEAD_LAST = AHEAD_POINTER_BITS'(MESSAGE_DEPTH - 1);
+
+  logic [MESSAGE_DEPTH-1:0][3:0]  ahead       [1:2];
+  logic [AHEAD_POINTER_BITS-1:0]  ahead_write [1:2];
+  logic [AHEAD_POINTER_BITS-1:0]  ahead_read  [1:2];
+  logic [2:0]                     head_waits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int v = 1; v < 3; v++) begin
+        ahead[v]       <= '0;
+        ahead_write[v] <= '0;
+        ahead_read[v]  <= '0;
+      end
+    end else begin
+      for (int v = 1; v < 3; v++) begin
+        for (int i = 0; i < MESSAGE_DEPTH; i++) begin
+          if (queue_push[v] && (ahead_write[v] == AHEAD_POINTER_BITS'(i))) begin
+            ahead[v][i] <= (message.beats_ahead != 4'd0) ? message.beats_ahead - 4'(beat_credit) : 4'd0;
+          end else if (ahead[v][i] != 4'd0) begin
+            ahead[v][i] <= ahead[v][i] - 4'(beat_credit);
+          end
+        end
+        if (queue_push[v]) begin
+          ahead_write[v] <= (ahead_write[v] == AHEAD_LAST) ? '0 : ahead_write[v] + 1'b1;
+        end
+        if (queue_pop[v]) begin
+          ahead_read[v] <= (ahead_read[v] == AHEAD_LAST) ? '0 : ahead_read[v] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    head_waits = '0;
+    for (int v = 1; v < 3; v++) begin
+      head_waits[v] = (ahead[v][ahead_read[v]] != 4'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Send order
+  // ==========================================================================
   logic [2:0] ready;
-  logic [4:0] memory_lag;
-  logic [4:0] response_lag;
   logic       response_line;
 
-  assign memory_lag    = beats_credited - memory_head.beat_count;
-  assign response_lag  = beats_credited - response_head.beat_count;
   assign response_line = (response_head.kind == RESPONSE_DATA);
 
   always_comb begin
     for (int v = 0; v < 3; v++) begin
       ready[v] = ~queue_empty[v] & ((credits[v] != 2'd0) | smsg_credit[v]);
     end
-    ready[1] = ready[1] & ~(memory_head.write & memory_lag[4]);
-    ready[2] = ready[2] & ~(response_line & response_lag[4]);
+    ready[1] = ready[1] & ~(memory_head.write & head_waits[1]);
+    ready[2] = ready[2] & ~(response_line & head_waits[2]);
   end
 
   always_comb begin

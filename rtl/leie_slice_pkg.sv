@@ -128,7 +128,7 @@ package leie_slice_pkg;
     logic [63:0] write_data;
     logic [7:0]  byte_enable;
     logic [1:0]  poison;
-    logic [4:0]  beat_count;
+    logic [3:0]  beats_ahead;
   } message_t;
 
   // ==========================================================================

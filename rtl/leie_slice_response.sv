@@ -14,8 +14,7 @@ module leie_slice_response
   input  beat_t        beat,
   output logic [3:0]   space,
   output logic         empty,
-  output logic [4:0]   beats_pushed,
-  output logic [4:0]   beats_credited,
+  output logic [3:0]   beats_waiting,
 
   // slice response register
   output logic         sresp_valid,
@@ -65,18 +64,18 @@ module leie_slice_response
     if (!rst_n) begin
       count          <= '0;
       credits        <= 3'(SKID_CREDITS);
-      beats_pushed   <= '0;
-      beats_credited <= '0;
+      beats_waiting  <= '0;
     end else begin
       count          <= count + 3'(push) - 3'(pop);
       credits        <= credits + 3'(sresp_credit) - 3'(send);
-      beats_pushed   <= beats_pushed + 5'(beat_valid);
-      beats_credited <= beats_credited + 5'(sresp_credit);
+      beats_waiting  <= beats_waiting + 4'(beat_valid) - 4'(sresp_credit);
     end
   end
 
   // A beat takes either a skid credit on its way out or a queue entry, and a
   // queue pop trades one for the other, so their sum bounds the reservations.
+  // beats_waiting counts the beats in the queue and those sent whose credit
+  // has not come back: at most RESPONSE_DEPTH + SKID_CREDITS.
   assign space = 4'(RESPONSE_DEPTH) - 4'(count) + 4'(credits);
   assign empty = queue_empty;
 
