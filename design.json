@@ -71,7 +71,7 @@
       "+test=reset",
       "+test=config",
       "+test=poison",
-      "+test=deadlock,gets_payload,held_data,held_memwrite",
+      "+test=deadlock,gets_payload,held_data,held_memwrite,held_writeback",
       "+test=secded",
       "+test=full_miss_buffer"
     ]

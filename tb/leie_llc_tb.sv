@@ -1760,6 +1760,53 @@ module leie_llc_tb;
   endtask
 
   // ==========================================================================
+  // Writeback behind responses held at a port
+  // ==========================================================================
+  // Port 0 holds rsp_ready low with one line of slice 0 in its response
+  // buffer and the next at the head of the slice's skid buffer. A fill then
+  // evicts a dirty line of slice 0, whose beats wait behind port 0, so its
+  // MemWrite must wait too. The reference model checks the MemWrite's line.
+  task automatic test_held_writeback();
+    logic [39:0] dirty [4];
+    logic [39:0] hits [2];
+    logic [39:0] fill [$];
+    int          earlier;
+    start_block();
+
+    // one set of dirty lines
+    for (int way = 0; way < 4; way++) begin
+      dirty[way] = home_line(310 + way, 44, 0);
+      write(way, dirty[way], random_word());
+    end
+    for (int i = 0; i < 2; i++) begin
+      hits[i] = home_line(315, 45 + i, 0);
+      read(i, hits[i]);
+    end
+    settle("dirty set");
+
+    // two lines held at port 0
+    port[0].ready_percent = 0;
+    read(0, hits[0]);
+    read(0, hits[1]);
+    tick(40);
+
+    // fill evicts behind them
+    earlier = model.seen_kind[MSG_MEM_WRITE];
+    fill.push_back(home_line(314, 44, 0));
+    read(1, fill[0]);
+    wait_misses_open(fill, "held writeback");
+    tick(150);
+
+    // port 0 released
+    port[0].ready_percent = 100;
+    settle("held writeback");
+    if (model.seen_kind[MSG_MEM_WRITE] - earlier != 1) begin
+      model.fail($sformatf("held writeback: %0d MemWrite sent for one dirty eviction",
+                           model.seen_kind[MSG_MEM_WRITE] - earlier));
+    end
+  endtask
+
+  // ==========================================================================
   // GetS payload: reads that carry write data and byte enables
   // ==========================================================================
   // The mesh model checks the unused payload bits of every flit.
@@ -2240,6 +2287,7 @@ module leie_llc_tb;
       "held_data":        return 5'd10;
       "held_memwrite":    return 5'd19;
       "gets_payload":     return 5'd28;
+      "held_writeback":   return 5'd22;
       default:            return 5'd5;
     endcase
   endfunction
@@ -2261,6 +2309,7 @@ module leie_llc_tb;
       "held_data":        test_held_data();
       "held_memwrite":    test_held_memwrite();
       "gets_payload":     test_gets_payload();
+      "held_writeback":   test_held_writeback();
       default:            model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
