@@ -59,8 +59,9 @@ The findings are given in the following table.
 |     | placement.                               |          | above the plan, so ``MISS_ENTRIES`` is |                                |
 |     |                                          |          | 4.                                     |                                |
 +-----+------------------------------------------+----------+----------------------------------------+--------------------------------+
-| R12 | The slices' inner corners cannot all     | minor    | Each inner corner meets the band       | floorplan check in CI          |
-|     | meet at the die centre.                  |          | beside the centre channel.             |                                |
+| R12 | The slices' inner corners cannot all     | minor    | Each inner corner meets the band       | the top's floorplan check on   |
+|     | meet at the die centre.                  |          | beside the centre channel.             | its final layout in ``make     |
+|     |                                          |          |                                        | signoff``                      |
 +-----+------------------------------------------+----------+----------------------------------------+--------------------------------+
 | R13 | Change-order mesh pins spread over the   | minor    | Pins packed from the centre of the     | ``leie_llc-eco`` global route  |
 |     | east edge overflow the 10 um channel.    |          | east edge northward.                   | without overflow, planned; the |

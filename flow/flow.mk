@@ -128,7 +128,7 @@ $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb $(F
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/5_route.odb $(FLOW_BUILD)/$(1)/final.stamp
 	$(call orfs,$(1)) do-finish do-gds > $(FLOW_BUILD)/$(1)/final.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/final.log; exit 1; }
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-check $(1)-check-final
 $(1)-synth:     $(call flow_results,$(1))/1_synth.odb
 $(1)-floorplan: $(call flow_results,$(1))/2_floorplan.odb
 $(1)-place:     $(call flow_results,$(1))/3_place.odb
@@ -139,6 +139,10 @@ $(1)-final:     $(call flow_results,$(1))/6_final.gds
 
 $(1)-check: $(call flow_results,$(1))/3_place.odb
 	CHECK_LEVEL=$(1) CHECK_ODB=$(call flow_results,$(1))/3_place.odb CHECK_CONFIG=flow/$(1)/config.mk \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+$(1)-check-final: $(call flow_results,$(1))/6_final.gds
+	CHECK_LEVEL=$(1) CHECK_ODB=$(call flow_results,$(1))/6_final.odb CHECK_CONFIG=flow/$(1)/config.mk \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 endef
 

@@ -23,6 +23,8 @@ step signoff-leie_slice signoff run signoff/leie_slice.toml -j "$THREADS" --out 
 step signoff-leie_llc   signoff run signoff/leie_llc.toml -j "$THREADS" --out build/signoff/leie_llc
 
 # own checks on the final layouts
+step floorplan-leie_slice make leie_slice-check-final
+step floorplan-leie_llc   make leie_llc-check-final
 step scan-shift      make scan-shift
 step reset-sim       make reset-sim
 step flat-timing     make flat-timing
