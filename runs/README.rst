@@ -479,6 +479,18 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 553, 507 of it from two port nets
      - 24 router violations after eight passes
      - 148,893 (die)
+   * - ``slice-8``
+     - ``6e2dac7``
+     - ``leie_slice``
+     - synthesis to GDS and views by ``make`` at 12 threads on the RTL of
+       ``c90bd1b``; sign-off run ``signoff-23`` (PASS, 27 checks)
+     - +20.5 (SS, sign-off); -26.5, +5.1 and +20.6 on the rounds'
+       extractions
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 24,619 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``
@@ -575,3 +587,14 @@ The function runs are given in the following table.
        below 3 asserted; two wrong versions of the line fail at steps 7
        and 9. Reset-free states, as after a scan shift, are outside the
        proof
+   * - ``fn-1``
+     - ``c90bd1b``
+     - bench, coverage and mutants, both levels (``runs/held-1.rst``)
+     - 15 of 15 items pass at each level, 6,015 cycles; top lines 100%,
+       branches 99.84%, 27 of 30 and 18 of 20 caught; slice 100% and
+       99.76%, 26 of 30 and 16 of 20
+   * - ``fn-2``
+     - ``c463df0``
+     - bench, coverage and mutants, both levels, with ``held_writeback``
+     - 15 of 15 items pass at each level, 6,015 cycles; top as ``fn-1``;
+       slice 100% and 99.76%, 27 of 30 and 16 of 20

@@ -7,16 +7,17 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/signoff-logs
 THREADS=${THREADS:-8}
-# The slice is built at the thread count of its signed-off builds (slice-6
-# and slice-7, runs/slice-7.rst), which gave the same figures; a build at
-# another count has not been compared.
-SLICE_THREADS=${SLICE_THREADS:-6}
+# Each level is built at the thread count of its recorded build (slice-8
+# and route-14, 12 threads); a build at another count has not been
+# compared with them.
+SLICE_THREADS=${SLICE_THREADS:-12}
+TOP_THREADS=${TOP_THREADS:-12}
 mkdir -p "$LOGS"
 source scripts/steps.sh
 
 # layouts
 step final-leie_slice make leie_slice-final leie_slice-views FLOW_CORES="$SLICE_THREADS"
-step final-leie_llc   make leie_llc-final FLOW_CORES="$THREADS"
+step final-leie_llc   make leie_llc-final FLOW_CORES="$TOP_THREADS"
 
 # sign-off command, slice first
 step signoff-leie_slice signoff run signoff/leie_slice.toml -j "$THREADS" --out build/signoff/leie_slice
