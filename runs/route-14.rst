@@ -1,0 +1,77 @@
+=========================================
+route-14: the top on slice-8
+=========================================
+
+Route-14 is the top built by ``make leie_llc-final FLOW_CORES=12`` from
+synthesis, in a checkout of commit ``6e2dac7`` whose build folder held
+slice-8's build (copied in, its stamps rewritten for the checkout's path
+and its databases touched in stage order, so that ``make`` took them as
+built). The top's RTL and flow are route-13's; only the slices' RTL and
+layout changed. Timing rests on the fakeram abstracts and is an estimate.
+
+1. Stages
+=========
+
+Synthesis to placement took 9 minutes, the tree 8, global route 25 and
+the detailed route's eight passes 47.
+The following table compares the stages with route-13's.
+
+.. list-table:: Route-14 against route-13
+   :header-rows: 1
+
+   * - Figure
+     - route-13
+     - route-14
+   * - hold buffers after the tree
+     - 2,748
+     - 2,012 (3,620 endpoints)
+   * - cells after global route
+     - 60,210
+     - 59,371 after the tree
+   * - global-route overflow
+     - 553, 507 of it two port nets
+     - 63, 52 of it on M6
+   * - setup at global route (its parasitics)
+     - -109.3 ps
+     - -141.8 ps
+   * - detailed route, violations after 8 passes
+     - 24
+     - 39
+   * - repair round's extraction
+     - setup -157.7 ps, hold -32.5 ps
+     - setup -161.3 ps, hold -29.5 ps
+   * - repair round's hold buffers, nets rerouted
+     - 1,575, 3,542
+     - 1,633, 3,700
+
+The scan reorder after the tree cut the links across leaves from 665 to
+730 per chain to 124 to 225. The detailed route's passes left 42,486,
+10,218, 8,243, 950, 321, 158, 82 and 39 violations. The repair round's
+setup repair resized 506 cells (372 by threshold only), cloned 12 and
+swapped pins on 15, and ended at +11.4 ps against its 15 ps margin
+(RSZ-0062); its hold repair inserted 1,633 buffers and reached its
+margin; slew repair inserted 68 buffers on 140 nets.
+
+2. The round's route
+====================
+
+The round's route of the 3,700 nets does not converge. Its passes left
+51,811, 13,138, 10,362, 8,218, 7,512, 7,130, 6,919 and 6,767 violations,
+about ten minutes each, against 8,243 to 950 in the stage's own fourth
+pass. After its eighth pass the violations were shorts (1,004 on M2, 577
+on M3, 905 on M4), end-of-line keep-outs (642, 499 and 954) and spacing,
+nearly all on M2 to M4, the band's lower layers, where the round's hold
+buffers stand among the cells. The round's hold repair has no delay
+cells (``flow/scripts/route_eco.tcl`` is shared with the slice), so each
+hold miss takes a string of buffers; at the tree the delay cells had
+taken the hold buffers from 3,114 to 1,985 (``runs/route-13.rst``).
+
+3. Not run
+==========
+
+At the time of this record the round's route was in its ninth pass, and
+route-14 had no fill, final stage, GDS or sign-off run. The own checks
+across both levels (``make scan-shift reset-sim flat-timing clock-tree
+utilization slvt-share leie_llc-check-final``) have not run on it. The
+cause of the round's congestion was read from the router's violation
+table only, not from a congestion map or a picture.
