@@ -491,6 +491,19 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 0
      - 0 router violations; DRC and LVS pass
      - 24,619 (die)
+   * - ``route-14``
+     - ``6e2dac7``
+     - ``leie_llc``
+     - synthesis to detailed route by ``make`` on slice-8; repair
+       round's route not converging (6,767 after eight passes)
+     - -161.3 on the round's extraction, +11.4 after its repair;
+       -141.8 at global route on its parasitics
+     - not read
+     - -29.5 on the round's extraction (1,633 hold buffers in the
+       round); 2,012 hold buffers after the tree
+     - 63, 52 of it on M6
+     - 39 router violations after eight passes
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``
