@@ -14,7 +14,9 @@ layout changed. Timing rests on the fakeram abstracts and is an estimate.
 
 Synthesis to placement took 9 minutes, the tree 8, global route 25 and
 the detailed route's eight passes 47.
-The following table compares the stages with route-13's.
+The following table compares the stages with route-13's. The global
+route is shown in ``runs/leie_llc_route-14_grt.png`` (``make
+leie_llc-image REPORT_STAGE=5_1_grt``).
 
 .. list-table:: Route-14 against route-13
    :header-rows: 1
@@ -27,7 +29,7 @@ The following table compares the stages with route-13's.
      - 2,012 (3,620 endpoints)
    * - cells after global route
      - 60,210
-     - 59,371 after the tree
+     - 59,371
    * - global-route overflow
      - 553, 507 of it two port nets
      - 63, 52 of it on M6
@@ -60,11 +62,12 @@ The round's route of the 3,700 nets does not converge. Its passes left
 about ten minutes each, against 8,243 to 950 in the stage's own fourth
 pass. After its eighth pass the violations were shorts (1,004 on M2, 577
 on M3, 905 on M4), end-of-line keep-outs (642, 499 and 954) and spacing,
-nearly all on M2 to M4, the band's lower layers, where the round's hold
-buffers stand among the cells. The round's hold repair has no delay
-cells (``flow/scripts/route_eco.tcl`` is shared with the slice), so each
-hold miss takes a string of buffers; at the tree the delay cells had
-taken the hold buffers from 3,114 to 1,985 (``runs/route-13.rst``).
+nearly all on M2 to M4, the band's lower layers. Where they lie was not
+read. One candidate cause is the round's hold repair, which runs without
+the delay cells (``flow/scripts/route_eco.tcl`` is shared with the slice)
+and inserted 1,633 buffers; at the tree the delay cells had taken the
+hold buffers from 3,114 to 1,985 (``runs/route-13.rst``). It has not been
+tried.
 
 3. Not run
 ==========
