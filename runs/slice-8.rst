@@ -5,8 +5,9 @@ slice-8: the slice on the RTL of the held-message fix
 The slice's RTL changed in commits ``c125602`` and ``c90bd1b``
 (``runs/held-1.rst``), so the slice was built again from synthesis by
 ``make leie_slice-final leie_slice-views FLOW_CORES=12``, in a checkout
-whose RTL and flow files equal those of ``6e2dac7``, with an empty build
-folder. Its flow inputs are slice-7's. The thread count is 12 (slice-7:
+whose RTL and stage inputs equal those of ``6e2dac7`` (its ``flow.mk``
+lacked only the final-check targets), with an empty build folder. Its
+stage inputs other than the RTL are slice-7's. The thread count is 12 (slice-7:
 6), and ``make signoff`` now builds the slice at 12. Timing rests on the
 fakeram abstracts and is an estimate.
 
