@@ -156,7 +156,9 @@ export POST_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_eco.tcl
 export LEIE_ROUTE_ECO           = 1
 export LEIE_ECO_SETUP_MARGIN    = 15
-export LEIE_ECO_HOLD_MARGIN     = 15
+# The round's hold margin lies 5 ps under the global route's (grt_pre.tcl),
+# so that it mends what the detailed route moved and leaves the rest.
+export LEIE_ECO_HOLD_MARGIN     = 10
 export LEIE_MAX_BUFFER_PERCENT  = 30
 
 # With every failing endpoint in scope, setup repair after the tree worked

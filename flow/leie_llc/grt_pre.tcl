@@ -9,18 +9,20 @@ source $::env(LEVEL_DIR)/repair.tcl
 # ----------------------------------------------------------------------------
 # Setup repair on the global routes ran for 630 seconds and left the worst
 # slack at -78.0 ps (route-3), so the stage repairs hold only, with the
-# delay cells (repair.tcl) and a margin of 20 ps. Without it, the slew
+# delay cells (repair.tcl) and a margin of 15 ps. Without it, the slew
 # repair's buffers and the global routes left hold at -27.4 ps and 2,268
 # endpoints under 15 ps, nearly all port and mesh inputs into registers
 # that the tree clocks late; the repair round on the routed database then
 # inserted 1,633 hold buffers, and their route did not converge (route-14,
-# 6,767 violations after eight passes). The margin lies 5 ps above the
-# round's, since the round's extraction read those endpoints within a few
-# picoseconds of the global-route estimate. The platform has no antenna
-# diode (GRT-0246), and the antenna repair, which cannot insert one,
-# cleared the global routes, so that the next parasitics estimate stopped
-# the stage (EST-0005).
-set ::leie_grt_hold_margin 20
+# 6,767 violations after eight passes). The round's extraction read those
+# endpoints within a few picoseconds of the global-route estimate, so the
+# round's own margin at this level lies 5 ps lower (config.mk). At 20 ps,
+# 10,252 endpoints fell short, and the repair had worked through 2,860 of
+# them in 20 minutes when it was stopped (route-15 trial). The platform has
+# no antenna diode (GRT-0246), and the antenna repair, which cannot insert
+# one, cleared the global routes, so that the next parasitics estimate
+# stopped the stage (EST-0005).
+set ::leie_grt_hold_margin 15
 if { [info commands leie_repair_passes] == "" } {
   rename repair_timing_helper leie_repair_passes
   proc repair_timing_helper { args } {
