@@ -78,3 +78,41 @@ across both levels (``make scan-shift reset-sim flat-timing clock-tree
 utilization slvt-share leie_llc-check-final``) have not run on it. The
 cause of the round's congestion was read from the router's violation
 table only, not from a congestion map or a picture.
+
+4. The round's hold buffers, read afterwards
+============================================
+
+Route-14's databases were read again with OpenROAD's timer, both corners
+loaded (``5_1_grt.odb`` on the global-route estimate,
+``5_2_route_eco_before.odb`` on the round's own SPEF). The global-route
+stage had repaired slew and capacitance only (``grt_pre.tcl`` left timing
+repair out), and its 1,216 slew buffers and routes left hold where the
+tree's repair had put it at 10 ps or more.
+
+.. list-table:: Hold before the round
+   :header-rows: 1
+
+   * - Figure
+     - global route (estimate)
+     - round's extraction
+   * - worst hold
+     - -27.4 ps
+     - -29.5 ps
+   * - endpoints under 0 ps
+     - 407
+     - 393
+   * - endpoints under 15 ps
+     - 2,268
+     - 2,067
+
+The worst path in both runs from ``cl1_req_addr[30]`` into
+``u_port_1/g_entry[1].stored[30]`` at SS: the input delay's reference
+register (``u_port_3/g_response_entry[0].data[181]``) is clocked at 485.4
+ps early, the port register at 579.6 ps late. The 393 endpoints under 0 ps
+on the extraction are all register D pins: port 0 127, port 1 105,
+``u_mesh_tx`` 55, ``u_response_xbar`` 37, port 2 35, ``u_mesh_rx`` 20,
+port 3 14. The top's registers came 13 to 17 ps later on the extraction
+than on the estimate (module means at SS, for example port 0 552.6 to
+569.4 ps, ``u_mesh_tx`` 540.8 to 556.3 ps). So the round's 1,633 hold
+buffers mended paths that were short before the detailed route, and the
+global-route stage is where they belong (route-15).
