@@ -504,6 +504,19 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 63, 52 of it on M6
      - 39 router violations after eight passes
      - 148,893 (die)
+   * - ``route-15``
+     - ``6dcde7c``
+     - ``leie_llc``
+     - synthesis to ``6_final.gds`` by ``make`` on slice-8; repair
+       round's route ended at 440 violations
+     - -147.4 on the round's extraction, +15.3 after its repair;
+       -99.5 at global route on its parasitics
+     - not read
+     - -7.4 on the round's extraction (46 hold buffers in the round);
+       hold repaired at global route (1,869 endpoints)
+     - 310, 258 of it on M3
+     - 440 router violations after the round's fifteen passes
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``
