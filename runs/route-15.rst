@@ -43,9 +43,10 @@ the repair could not move. Setup on the same estimate read -99.5 ps, at the
 second fill buffer macro's write data.
 
 The detailed route's eight passes left 44,357, 11,412, 9,521, 1,393, 486,
-316, 169 and 45 violations in 46 minutes. Of the markers, 22 were shorts on
-M6, 22 lay over slices 0 and 1 (11 of them against the slice's
-obstruction) and 18 in the band.
+316, 169 and 45 violations in 46 minutes. Of the 40 markers that the
+router's report gives with a place, 22 were shorts on M6, 22 lay over
+slices 0 and 1 (11 of them against the slice's obstruction) and 18 in the
+band.
 
 3. Repair round
 ===============
@@ -93,13 +94,21 @@ between x = 150 and 200 um, about the mouth of the centre channel between
 slices 0 and 1; end-of-line keep-outs on M4 (78) and M2 (63) and shorts on
 M6 (40) lead. Why the round's few nets crowd that place was not read.
 
-4. Not run
+4. Picture
+==========
+
+``runs/leie_llc_route-15.png`` shows the final database (``make
+leie_llc-image REPORT_STAGE=6_final`` at commit ``b75665c``): registers in
+red, other cells and fill in blue, the slices and the fill buffer macros in
+grey, pins in orange. It draws cells only, not the router's violations.
+
+5. Not run
 ==========
 
 Route-15's final database was not judged: no sign-off run, no own checks
 across the levels (``make scan-shift reset-sim flat-timing clock-tree
 utilization slvt-share leie_llc-check-final``), no timing read on the
-final parasitics and no picture. With 440 router violations left, the
+final parasitics. With 440 router violations left, the
 routing and LVS checks cannot pass. The next step is the round's crowding
 at the centre channel's mouth: where its 564 nets and the moved cells lie,
 and whether they want the crossing treatment that the stage's own global

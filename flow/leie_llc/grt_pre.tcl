@@ -14,9 +14,10 @@ source $::env(LEVEL_DIR)/repair.tcl
 # endpoints under 15 ps, nearly all port and mesh inputs into registers
 # that the tree clocks late; the repair round on the routed database then
 # inserted 1,633 hold buffers, and their route did not converge (route-14,
-# 6,767 violations after eight passes). The round's extraction read those
-# endpoints within a few picoseconds of the global-route estimate, so the
-# round's own margin at this level lies 5 ps lower (config.mk). At 20 ps,
+# 6,767 violations after eight passes). The round's extraction read the
+# worst hold 2.1 ps under the global-route estimate and 2,067 endpoints
+# under 15 ps against its 2,268, so the round's own margin at this level
+# lies 5 ps lower (config.mk). At 20 ps,
 # 10,252 endpoints fell short, and the repair had worked through 2,860 of
 # them in 20 minutes when it was stopped (route-15 trial). The platform has
 # no antenna diode (GRT-0246), and the antenna repair, which cannot insert
