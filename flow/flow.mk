@@ -60,7 +60,8 @@ STAGE_INPUTS_cts       = flow/closure.mk flow/scripts/cts_pre.tcl flow/scripts/c
 STAGE_INPUTS_grt       = flow/closure.mk $(wildcard flow/$(1)/repair.tcl flow/$(1)/fastroute.tcl \
                          flow/$(1)/grt_pre.tcl flow/$(1)/grt_post.tcl flow/$(1)/grt_layers.tcl)
 STAGE_INPUTS_route     = flow/closure.mk flow/scripts/vt_swap.tcl flow/scripts/extract.tcl \
-                         flow/scripts/route_eco.tcl $(wildcard flow/$(1)/repair.tcl flow/$(1)/grt_layers.tcl)
+                         flow/scripts/route_eco.tcl $(wildcard flow/$(1)/repair.tcl flow/$(1)/grt_layers.tcl \
+                                   flow/$(1)/grt_post.tcl flow/$(1)/eco_grt.tcl)
 STAGE_INPUTS_final     = flow/closure.mk
 
 $(FLOW_BUILD)/%.stamp: flow-stamps
@@ -91,14 +92,15 @@ VT_SWAP ?= 0
 # 13,349, 7,387 and 1,104; route-5 ran four passes, set before their times
 # were known, and the later ones are given here. What is left after the
 # last pass is reported by the flow and by sign-off. The repair round's
-# route after it runs up to 16 passes (route_eco.tcl), where the router
-# works on the nets that the round touched and on the violations left. Its
-# incremental global route keeps the overflow after one extra iteration,
-# as the stage's own does (grt_pre.tcl), and takes the stage's layers and
-# capacity (grt_layers.tcl).
-ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=7 LEIE_ECO_ROUTE_END_ITERATION=15 \
+# route after it stops after its pass 30 at the latest (route_eco.tcl),
+# where the router works on the nets that the round touched and on the
+# violations left; route-15's, stopped after pass 15, read 820, 653 and 466
+# violations in its last three. Its incremental global route keeps the overflow after one extra
+# iteration, as the stage's own does (grt_pre.tcl), and gets the stage's
+# slice blockages, layers, capacity and crossings (eco_grt.tcl).
+ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=7 LEIE_ECO_ROUTE_END_ITERATION=30 \
                           'LEIE_ECO_GRT_ARGS=-congestion_iterations 1 -allow_congestion' \
-                          LEIE_ECO_GRT_TCL=$(PROJECT_ROOT)/flow/leie_llc/grt_layers.tcl
+                          LEIE_ECO_GRT_TCL=$(PROJECT_ROOT)/flow/leie_llc/eco_grt.tcl
 
 # Each stage runs ORFS's own steps unconditionally and keeps its database in
 # the level's results folder. Logs stay beside it under logs/.

@@ -9,7 +9,7 @@ set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
 # ----------------------------------------------------------------------------
 # Top layer
 # ----------------------------------------------------------------------------
-# The router had M8 at no capacity (grt_pre.tcl). The detailed router takes
+# The router had M8 at no capacity (grt_layers.tcl). The detailed router takes
 # its layers from the database, so they are set back, and a guide on M8
 # stops the stage.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -62,41 +62,6 @@ if { [info commands leie_flow_global_route] == "" } {
 }
 
 # ----------------------------------------------------------------------------
-# Slice blockages
-# ----------------------------------------------------------------------------
-# The router's layer assignment put the port and mesh wires that cross a
-# slice on M3 and M5, under the slice's obstruction, and left M7 mostly
-# free (route-2). Routing blockages over each slice's outline, on the layers
-# that its abstract obstructs, make those layers count as full. Blockages of
-# the abstract's own rectangles, which stop about half a micron short of
-# the outline, did not (route-3). The blockages serve the global router
-# only and are removed after it (grt_post.tcl).
-set block [ord::get_db_block]
-set ::leie_slice_blockages {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getName] != "leie_slice" } {
-    continue
-  }
-  set place [$inst getBBox]
-  set layers {}
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if { $layer != "NULL" && [$layer getType] == "ROUTING" && $layer ni $layers } {
-      lappend layers $layer
-    }
-  }
-  foreach layer $layers {
-    lappend ::leie_slice_blockages [odb::dbObstruction_create $block $layer \
-      [$place xMin] [$place yMin] [$place xMax] [$place yMax]]
-  }
-}
-if { [llength $::leie_slice_blockages] == 0 } {
-  error "grt_pre: no slice obstructions found"
-}
-puts "grt_pre: [llength $::leie_slice_blockages] slice blockages for the global router"
-
-# ----------------------------------------------------------------------------
-# Top layer and crossings
+# Slice blockages, top layer and crossings
 # ----------------------------------------------------------------------------
 source $::env(LEVEL_DIR)/grt_layers.tcl
