@@ -116,13 +116,32 @@ for { set eco_round 1 } { $eco_round <= $eco_rounds } { incr eco_round } {
   # A level can give the incremental route its own layers and capacity
   # (LEIE_ECO_GRT_TCL); the signal layers are set back before the detailed
   # route.
+  #
+  # The routing stage loads its database without the flow's list of cells
+  # not to use, which bars the kit's weak cells for the router's pin access,
+  # so the round could take them: route-16's round at the top inserted 68
+  # HB1xp67 cells as slew buffers, and slice-8's sized one cell to
+  # NAND2x1p5. The list is set again here. The hold pass may use the
+  # level's delay cells (LEIE_HOLD_DELAY_CELLS), as the stages before it do.
   if { [info exists ::env(LEIE_ECO_GRT_TCL)] } {
     source $::env(LEIE_ECO_GRT_TCL)
   }
+  set_dont_use $::env(DONT_USE_CELLS)
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin $::env(LEIE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  set delay_cells {}
+  if { [info exists ::env(LEIE_HOLD_DELAY_CELLS)] } {
+    set delay_cells [get_lib_cells $::env(LEIE_HOLD_DELAY_CELLS)]
+    if { [llength $delay_cells] == 0 } {
+      error "route_eco: no delay cells match $::env(LEIE_HOLD_DELAY_CELLS)"
+    }
+    unset_dont_use $delay_cells
+  }
   repair_timing -hold -hold_margin $::env(LEIE_ECO_HOLD_MARGIN) -setup_margin 0
+  if { [llength $delay_cells] > 0 } {
+    set_dont_use $delay_cells
+  }
 
   # ----------------------------------------------------------------------------
   # Legalization of new and resized cells
