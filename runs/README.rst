@@ -517,6 +517,30 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 310, 258 of it on M3
      - 440 router violations after the round's fifteen passes
      - 148,893 (die)
+   * - ``slice-8`` again (``route-16``)
+     - ``d1cbe9e``
+     - ``leie_slice``
+     - synthesis to GDS and views by ``make`` at 12 threads from an empty
+       build folder; sign-off run ``signoff-24`` (PASS, 28 checks)
+     - +20.5 (SS, sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 24,619 (die)
+   * - ``route-16``
+     - ``d1cbe9e``
+     - ``leie_llc``
+     - synthesis to the repair round's route by ``make`` on that slice;
+       the round's route still running at pass 15 of 30
+     - -161.3 on the round's extraction, +15.0 after its repair
+     - not read
+     - -5.2 on the round's extraction (36 hold buffers in the round);
+       hold repaired at global route (2,268 endpoints)
+     - 63
+     - 82 router violations after eight passes; 373 after the round's
+       fifteenth
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``

@@ -1,0 +1,85 @@
+=========================================================
+route-16: both levels again from an empty build folder
+=========================================================
+
+Route-16 is the whole block built again by ``make`` in a checkout of
+commit ``d1cbe9e`` with an empty build folder: ``make leie_slice-final
+leie_slice-views FLOW_CORES=12`` (begun at ``8ac6299``, whose slice inputs
+are the same), then ``make leie_llc-final FLOW_CORES=12`` beside the
+slice's sign-off run. The top differs from route-15 in its repair round:
+the round's incremental global route gets the stage's slice blockages and,
+after it, the stage's crossing move (``flow/leie_llc/eco_grt.tcl``), it
+writes the cells that it moved or added and the nets that it routes again
+(``5_2_route_eco_moves.rpt``), and its detailed route may run to pass 30
+in place of 15. Timing rests on the fakeram abstracts and is an estimate.
+
+1. Slice
+========
+
+The slice's build repeated slice-8's (``runs/slice-8.rst``): its rounds
+ended at setup +20.6 ps and hold +12.3 ps on their extraction, and
+``signoff run signoff/leie_slice.toml -j 3`` (``signoff-24``, 31 minutes)
+ends::
+
+    SIGNOFF PASS leie_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with slice-8's figures: setup +20.494 ps, hold +9.555 ps, 32,757
+synthesized cells, 407,331 um of wire, 55.812 mW. The build took 1 hour
+37 minutes, so the slice on this RTL is rebuilt from committed files alone.
+
+2. Top stages
+=============
+
+Synthesis to placement took 9 minutes, the tree 8, global route 56 and the
+detailed route's eight passes 37. The tree's hold pass found 3,620
+endpoints and inserted 2,012 buffers, as in route-14 and route-15. The
+global route left 63 units of overflow (route-14: 63; route-15's record
+gives 310, read from its log), slew repair inserted 1,216 buffers in 603
+nets, and the hold repair found 2,268 endpoints under 15 ps and took 1,802
+seconds, the cells rising from 59,371 to 60,960 (the tool's closing line
+counts 4 hold buffers). The crossing move after it moved 4 guides on 4
+nets to M7. The detailed route's passes left 44,162, 10,861, 8,947,
+1,258, 429, 251, 154 and 82 violations.
+
+3. Repair round
+===============
+
+The round's extraction read setup -161.3 ps and hold -5.2 ps, with slew
+violations. Slew repair inserted 71 buffers in 145 nets, setup repair
+reached +15.0 ps on 1,143 endpoints (476 cells resized, 348 of them by
+threshold only, 11 cloned, pins swapped on 20), and hold repair inserted
+36 buffers on 48 endpoints, to +10.0 ps. Legalization gave
+a total displacement of 2,361.8 um and a largest one of 129.8 um. The
+round routes 581 nets whose pins changed; the round's report lists 672
+nets without wires (those and nets that had none), 118 added cells and 30
+moved cells.
+
+The round's report shows two things:
+
+- 68 of the 118 added cells are ``HB1xp67``, the kit's weakest delay cell,
+  as slew buffers. The routing stage loads its database with an empty
+  list of cells not to use (``report_dont_use`` read there), so the round
+  could take the weak cells that the flow bars for the router's pin
+  access. Commit ``048ab10`` sets the list again in the round
+  (``flow/scripts/route_eco.tcl``); slice-8's round had sized one cell to
+  ``NAND2x1p5`` the same way.
+- 48 of the added cells lie between x = 150 and 200 um, 23 of them within
+  20 um of the band's south edge, and 129 of the 672 nets reach into the
+  box x = 150 to 200 um, y = 151 to 175 um, by the centre channel's
+  mouth, where the pins of port 1 cross slice 1 at x = 176 to 202 um to
+  their hold buffers and registers, beside the slices' own pins. The
+  crossing move found no guide to move: the global route, with the slice
+  blockages, put the round's port crossings on M7 itself.
+
+The round's route ran its passes at 23,877, 5,857, 4,619, 3,345, 2,956,
+2,542, 2,216, 2,031, 1,799, 1,504, 841, 605, 449, 386 and 373 violations
+(route-15, without the stage's treatment: 23,185 to 466 in fifteen).
+
+4. Not run
+==========
+
+The round's route was still running when this record was written, at
+pass 15 of 30, about ten minutes a pass. The top has no final database,
+no sign-off run and no own checks from this build. The next top build
+takes commit ``048ab10``, which changes the round's cells and therefore
+the slice's routing stage too.
