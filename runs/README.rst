@@ -532,14 +532,14 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - ``d1cbe9e``
      - ``leie_llc``
      - synthesis to the repair round's route by ``make`` on that slice;
-       the round's route still running at pass 15 of 30
+       the round's route stopped after pass 16 of 30
      - -161.3 on the round's extraction, +15.0 after its repair
      - not read
      - -5.2 on the round's extraction (36 hold buffers in the round);
        hold repaired at global route (2,268 endpoints)
      - 63
-     - 82 router violations after eight passes; 373 after the round's
-       fifteenth
+     - 82 router violations after eight passes; 366 after the round's
+       sixteenth
      - 148,893 (die)
    * - ``route-9``
      - ``5da9534``

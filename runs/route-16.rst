@@ -72,14 +72,14 @@ The round's report shows two things:
   blockages, put the round's port crossings on M7 itself.
 
 The round's route ran its passes at 23,877, 5,857, 4,619, 3,345, 2,956,
-2,542, 2,216, 2,031, 1,799, 1,504, 841, 605, 449, 386 and 373 violations
-(route-15, without the stage's treatment: 23,185 to 466 in fifteen).
+2,542, 2,216, 2,031, 1,799, 1,504, 841, 605, 449, 386, 373 and 366
+violations (route-15, without the stage's treatment: 23,185 to 466 in
+fifteen). It was stopped after pass 16, about ten minutes a pass, and its
+build with it, for the trial of section 4.
 
 4. Not run
 ==========
 
-The round's route was still running when this record was written, at
-pass 15 of 30, about ten minutes a pass. The top has no final database,
-no sign-off run and no own checks from this build. The next top build
-takes commit ``048ab10``, which changes the round's cells and therefore
-the slice's routing stage too.
+The top has no final database, no sign-off run and no own checks from
+this build. The next top build takes commit ``048ab10``, which changes
+the round's cells and therefore the slice's routing stage too.
