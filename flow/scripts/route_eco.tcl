@@ -203,7 +203,13 @@ for { set eco_round 1 } { $eco_round <= $eco_rounds } { incr eco_round } {
     if { $attempt >= 5 || ![string match *DRT-1231* $message] || $pin_name == "" } {
       error "route_eco: detailed route failed: $message"
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    # The database's names keep the netlist's escapes (u_mesh_tx/g_slice\[1\]...),
+    # which the router's message shows as they are; a name without them is
+    # tried after.
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" } {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       error "route_eco: no net on $pin_name: $message"
     }
