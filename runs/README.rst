@@ -541,6 +541,18 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 82 router violations after eight passes; 366 after the round's
        sixteenth
      - 148,893 (die)
+   * - ``r16-dontuse`` (trial)
+     - ``048ab10``
+     - ``leie_llc``
+     - the repair round alone on route-16's routed database, the flow's
+       cells not to use set again; stopped in its route's third pass
+       (DRT-1231 handler, mended in ``900bfa4``)
+     - -161.3 on the round's extraction, +5.3 after its repair
+     - not read
+     - -5.2 on the round's extraction (34 hold buffers)
+     - not run
+     - 17,175 and 1,715 after the round's first two passes
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``

@@ -77,9 +77,36 @@ violations (route-15, without the stage's treatment: 23,185 to 466 in
 fifteen). It was stopped after pass 16, about ten minutes a pass, and its
 build with it, for the trial of section 4.
 
-4. Not run
+4. Trial of the round at commit 048ab10
+=======================================
+
+Route-16's routed database before its round
+(``5_2_route_eco_before.odb``, written by the round at its start) was
+given the round of commit ``048ab10``, which sets the flow's list of cells
+not to use again, in a session of its own (``make ... run`` with the
+route stage's settings, 12 threads, trial ``r16-dontuse``). Its extraction
+read route-16's figures (setup -161.3 ps, hold -5.2 ps). Without the weak
+cells the repair inserted 70 slew buffers in 145 nets (72 of the added
+cells ``BUFx2``, none of them weaker), resized 604 cells (203 up, 401 by
+threshold), cloned 23, swapped pins on 61 and reached setup +5.3 ps on
+its extraction in place of +15.0 ps; hold repair inserted 34 buffers to
++10.0 ps. It routed 745 nets again. Its route's first two passes left
+17,175 and 1,715 violations, in 9.5 and 7.6 minutes, against route-16's
+23,877 and 5,857.
+
+In its third pass the router stopped on a pin without an access point
+(DRT-1231, the scan enable pin of a register in
+``u_mesh_tx/g_slice[1].u_request_queue``), and the round's handler, which
+routes that pin's net again, did not find the pin: the database keeps the
+netlist's escapes in the name, as the router prints it, and the handler
+took them out. Commit ``900bfa4`` looks the name up as given first. The
+trial was started again on that commit; what it reached is not in this
+record.
+
+5. Not run
 ==========
 
 The top has no final database, no sign-off run and no own checks from
-this build. The next top build takes commit ``048ab10``, which changes
-the round's cells and therefore the slice's routing stage too.
+this build. The next top build takes commits ``048ab10`` and ``900bfa4``;
+``048ab10`` changes the round's cells and therefore the slice's routing
+stage too.
