@@ -546,12 +546,14 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - ``leie_llc``
      - the repair round alone on route-16's routed database, the flow's
        cells not to use set again; stopped in its route's third pass
-       (DRT-1231 handler, mended in ``900bfa4``)
+       (DRT-1231 handler, mended in ``900bfa4``), then run again on
+       ``900bfa4`` to the route's pass 30
      - -161.3 on the round's extraction, +5.3 after its repair
      - not read
      - -5.2 on the round's extraction (34 hold buffers)
      - not run
-     - 17,175 and 1,715 after the round's first two passes
+     - 17,175 and 1,715 after the round's first two passes; 1,576
+       at the end of the second run
      - 148,893 (die)
    * - ``route-9``
      - ``5da9534``

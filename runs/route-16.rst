@@ -99,9 +99,18 @@ In its third pass the router stopped on a pin without an access point
 ``u_mesh_tx/g_slice[1].u_request_queue``), and the round's handler, which
 routes that pin's net again, did not find the pin: the database keeps the
 netlist's escapes in the name, as the router prints it, and the handler
-took them out. Commit ``900bfa4`` looks the name up as given first. The
-trial was started again on that commit; what it reached is not in this
-record.
+took them out. Commit ``900bfa4`` looks the name up as given first.
+
+The trial started again on that commit repeated the round, found the pin
+and routed its net (``net22867``) again, and the route then began anew:
+18,743, 3,263, 2,567, 1,855, 1,709, 1,624, 1,591 and 1,584 violations,
+and from there between 1,576 and 1,588 to its last pass, 1,576 at the
+end (about 1 hour 45 minutes for the route). Of its placed markers, 747
+lie at the band's south edge between x = 125 and 200 um, y = 150 to 175
+um (298 of them at x = 175 to 200 um), the centre channel's mouth again;
+end-of-line keep-outs (616) and shorts (520) lead. Barring the weak
+cells took the first passes lower, but the mouth stays where the route
+stops converging.
 
 5. Not run
 ==========
