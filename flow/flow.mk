@@ -94,10 +94,11 @@ VT_SWAP ?= 0
 # last pass is reported by the flow and by sign-off. The repair round's
 # route after it stops after its pass 30 at the latest (route_eco.tcl),
 # where the router works on the nets that the round touched and on the
-# violations left; route-15's, stopped after pass 15, read 820, 653 and 466
-# violations in its last three. Its incremental global route keeps the overflow after one extra
-# iteration, as the stage's own does (grt_pre.tcl), and gets the stage's
-# slice blockages, layers, capacity and crossings (eco_grt.tcl).
+# violations left; route-15's, stopped after pass 15, read 820, 653 and
+# 466 violations in its last three. Its incremental global route keeps the
+# overflow after one extra iteration, as the stage's own does
+# (grt_pre.tcl), and gets the stage's slice blockages, layers, capacity
+# and crossings (eco_grt.tcl).
 ROUTE_SETTINGS_leie_llc = DETAILED_ROUTE_END_ITERATION=7 LEIE_ECO_ROUTE_END_ITERATION=30 \
                           'LEIE_ECO_GRT_ARGS=-congestion_iterations 1 -allow_congestion' \
                           LEIE_ECO_GRT_TCL=$(PROJECT_ROOT)/flow/leie_llc/eco_grt.tcl
@@ -220,12 +221,14 @@ check-floorplan-test: $(call flow_results,leie_slice)/3_place.odb
 # Layout pictures
 # ----------------------------------------------------------------------------
 PYTHON_EXE ?= python3
+# IMAGE_DRC names a router report of violations to draw over the picture.
+IMAGE_DRC ?=
 
 .PHONY: leie_slice-image leie_llc-image
 leie_slice-image leie_llc-image: %-image:
 	IMAGE_ODB=$(call flow_results,$*)/$(REPORT_STAGE).odb IMAGE_BOXES=$(FLOW_BUILD)/$*/$(REPORT_STAGE).boxes \
 	  openroad -no_init -no_splash -exit -threads 1 flow/scripts/layout_image.tcl > $(FLOW_BUILD)/$*/image.log 2>&1
-	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/$*/$(REPORT_STAGE).boxes $(FLOW_BUILD)/$*/$*_$(REPORT_STAGE).png
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/$*/$(REPORT_STAGE).boxes $(FLOW_BUILD)/$*/$*_$(REPORT_STAGE).png $(IMAGE_DRC)
 	@echo "$(FLOW_BUILD)/$*/$*_$(REPORT_STAGE).png"
 
 # ----------------------------------------------------------------------------

@@ -86,8 +86,9 @@ given the round of commit ``048ab10``, which sets the flow's list of cells
 not to use again, in a session of its own (``make ... run`` with the
 route stage's settings, 12 threads, trial ``r16-dontuse``). Its extraction
 read route-16's figures (setup -161.3 ps, hold -5.2 ps). Without the weak
-cells the repair inserted 70 slew buffers in 145 nets (72 of the added
-cells ``BUFx2``, none of them weaker), resized 604 cells (203 up, 401 by
+cells the repair inserted 70 slew buffers in 145 nets (of the 132 added
+cells 72 are ``BUFx2`` and 26 stronger buffers, the other 34 the hold
+pass's ``HB4xp67``, the level's delay cells), resized 604 cells (203 up, 401 by
 threshold), cloned 23, swapped pins on 61 and reached setup +5.3 ps on
 its extraction in place of +15.0 ps; hold repair inserted 34 buffers to
 +10.0 ps. It routed 745 nets again. Its route's first two passes left
@@ -101,16 +102,28 @@ routes that pin's net again, did not find the pin: the database keeps the
 netlist's escapes in the name, as the router prints it, and the handler
 took them out. Commit ``900bfa4`` looks the name up as given first.
 
-The trial started again on that commit repeated the round, found the pin
-and routed its net (``net22867``) again, and the route then began anew:
+The trial started again on that commit repeated the round and the
+route's first two passes, stopped on the same pin, found it and took the
+wires of its net (``net22867``), and the route then began anew:
 18,743, 3,263, 2,567, 1,855, 1,709, 1,624, 1,591 and 1,584 violations,
 and from there between 1,576 and 1,588 to its last pass, 1,576 at the
-end (about 1 hour 45 minutes for the route). Of its placed markers, 747
+end (1 hour 16 minutes for the route after the restart, by the router's
+count). Of its placed markers, 747
 lie at the band's south edge between x = 125 and 200 um, y = 150 to 175
 um (298 of them at x = 175 to 200 um), the centre channel's mouth again;
 end-of-line keep-outs (616) and shorts (520) lead. Barring the weak
 cells took the first passes lower, but the mouth stays where the route
 stops converging.
+
+``runs/leie_llc_route-16_trial.png`` shows the trial's routed database
+with the router's 1,576 violations drawn over it in green, each widened
+by 1 um (``make leie_llc-image FLOW_BUILD=<trial folder>
+REPORT_STAGE=5_2_route_trial IMAGE_DRC=<its 5_2_route_eco_drc.rpt>``, made
+with the commit that adds the drawing of violations). They gather at
+the band's south edge on both sides of the centre channel's mouth, in the
+band's middle at x = 150 to 200 um, and along the centre channel's edges
+down between slices 0 and 1; one long marker runs over slice 3 at x =
+about 305 um.
 
 5. Not run
 ==========

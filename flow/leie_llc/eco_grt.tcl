@@ -10,13 +10,15 @@
 # Route-15's round, which had the layers and capacity only, routed 564
 # nets and its detailed route ended at 440 violations, 328 of the 375
 # placed ones between x = 150 and 200 um in the band, by the mouth of the
-# centre channel between slices 0 and 1.
+# centre channel between slices 0 and 1. In route-16 the blockages put
+# the round's port crossings on M7 already, and the move found none; its
+# route still stopped converging at that mouth (runs/route-16.rst).
 source $::env(LEVEL_DIR)/grt_layers.tcl
 
 # The round's cells and nets are written to a report
 # (5_2_route_eco_moves.rpt): each cell that the repair and legalization
-# moved or added, with its distance, and each net routed again, with the
-# box of its pins.
+# moved or added, with its distance, and each net without wires, which
+# the round routes, with the box of its pins.
 proc leie_eco_places { } {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

@@ -10,6 +10,7 @@ proc box_line { kind box } {
   return "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+puts $out "dbu [$block getDbUnitsPerMicron]"
 puts $out [box_line die [$block getDieArea]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
