@@ -85,12 +85,18 @@ export PLACE_PINS_ARGS               = -min_distance 3 -min_distance_in_tracks
 export PLACE_DENSITY                 = 0.30
 # The registers behind the south and north pins are moved to the band's
 # edge below their pins before resizing, from 3 um inside it, neighbouring
-# pins' cells at eight depths 1.08 um (four rows) apart
+# pins' cells at sixteen depths 1.08 um (four rows) apart
 # (port_registers.tcl). At one depth they filled the edge rows under the
-# crossings, where the router's violations gathered (route-6).
+# crossings, where the router's violations gathered (route-6). At eight
+# depths the rows from 153.4 to 164 um at x 125 to 200 um held 580 to 690
+# cells per 2.16 um of height against some 300 above them, port 0's and
+# port 1's registers, their skid buffers and hold buffers beside the
+# slices' pins (up to 100 in 5 um at x 140 to 150 and 195 to 205 um); 53 of
+# the main route's 82 violations and 747 of the round's 1,576 lay there
+# (route-16).
 export PRE_RESIZE_TCL                = $(LEVEL_DIR)/port_registers.tcl
 export LEIE_PORT_REGISTER_INSET      = 3
-export LEIE_PORT_REGISTER_LEVELS     = 8
+export LEIE_PORT_REGISTER_LEVELS     = 16
 export LEIE_PORT_REGISTER_STEP       = 1.08
 # An output that leaves its registers through logic (the response buffer's
 # 2:1 multiplexer) takes its cone along: at most six cells deep, nets with

@@ -85,6 +85,22 @@ proc leie_eco_report { before } {
     $moved $distance $added $routed]
 }
 
+# With LEIE_ECO_ROUTE_ALL = 1 the round's detailed route starts afresh from
+# every net's guide: the wires of all signal and clock nets are removed
+# after the incremental global route, and the guides stay. The router then
+# works as in the stage's own route, free to move any net, where otherwise
+# it routes the touched nets among the others' wires.
+proc leie_eco_clear_wires { } {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco_grt: wires of all $cleared routed nets removed, their guides kept"
+}
+
 if { [info commands leie_eco_global_route] == "" } {
   rename global_route leie_eco_global_route
   proc global_route { args } {
@@ -97,6 +113,9 @@ if { [info commands leie_eco_global_route] == "" } {
     leie_eco_global_route {*}$args
     if { "-end_incremental" in $args } {
       source $::env(LEVEL_DIR)/grt_post.tcl
+      if { [info exists ::env(LEIE_ECO_ROUTE_ALL)] && $::env(LEIE_ECO_ROUTE_ALL) } {
+        leie_eco_clear_wires
+      }
     }
   }
 }
