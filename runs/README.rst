@@ -555,6 +555,53 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 17,175 and 1,715 after the round's first two passes; 1,576
        at the end of the second run
      - 148,893 (die)
+   * - ``r17-levels`` (trial)
+     - ``d915e10``
+     - ``leie_llc``
+     - placement to the repair round's route, port registers over sixteen
+       depths, from route-16's floorplan on route-16's slice views
+       (``runs/route-17.rst``)
+     - -185.9 on the round's extraction, +2.3 after its repair
+     - not read
+     - -6.4 on the round's extraction (70 hold buffers)
+     - 819, 723 of it in three M7 columns over slice 3
+     - 28 router violations after eight passes; 30 after the round's
+       thirty
+     - 148,893 (die)
+   * - ``r17-routeall`` (trial)
+     - ``d915e10``
+     - ``leie_llc``
+     - the repair round alone on r17-levels' routed database, every
+       net's wires cleared after its global route; stopped after pass 15
+     - -185.9 on the round's extraction, +2.3 after its repair
+     - not read
+     - -6.4 on the round's extraction (70 hold buffers)
+     - not run
+     - 10 or 11 from pass 9 to pass 15
+     - 148,893 (die)
+   * - ``slice-9`` (``route-17``)
+     - ``0164054``
+     - ``leie_slice``
+     - routing stage to GDS and views by ``make`` at 8 threads, synthesis
+       to global route from route-16's folder; sign-off run
+       ``signoff-25`` (PASS, 28 checks)
+     - +16.3 (SS, sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 24,619 (die)
+   * - ``route-17``
+     - ``d915e10``
+     - ``leie_llc``
+     - synthesis to the repair round by ``make`` on slice-9; the round
+       was running when this record was written
+     - not read
+     - not read
+     - not read
+     - 564, 260 of it on M5 and 255 on M7
+     - 17 router violations after eight passes
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``
