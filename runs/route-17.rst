@@ -113,3 +113,13 @@ M6 43), slew repair inserted 1,109 buffers in 569 nets and hold repair
 42,533, 9,461, 7,849, 854, 155, 42, 17 and 17 violations. The round
 began at 06:01; its outcome, the final database and the top's sign-off
 are not in this record.
+
+6. Picture
+==========
+
+``runs/leie_llc_route-17_trial.png`` is trial r17-levels' routed database
+after its round (``5_2_route.odb``), drawn by ``flow/scripts/layout_image.tcl``
+and ``layout_image.py`` with the round's router report, whose 30
+violations are in green: a few in the band's lower rows west of the
+centre channel's mouth, a cluster over slice 0 at x = 155 um, y = 107 to
+111 um, and a row along slice 0's east edge by the centre channel.
