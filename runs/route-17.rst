@@ -63,7 +63,14 @@ outside the build:
 - The 30 left: 14 in the band (at x = 156 to 165, y = 158 to 170 um on
   M2 and M3, one at x = 204 um) and 16 over slice 0 on M6 and M7, at
   x = 155.2 to 156.0, y = 107 to 111 um and along its east edge at
-  x = 167.5, y = 36 to 67 um. Their nets and cause are not read yet.
+  x = 167.5, y = 36 to 67 um. The first are port 0's output crossings
+  ``cl0_rsp_data[141]`` and ``[120]``, whose wires step from M7 onto M6
+  over slice 0 (shorts with the slice, with VDD and VSS, and with
+  ``cl0_rsp_data[225]`` on M7); global route had left horizontal
+  overflow on those two nets at x = 155 um. The others are
+  ``scan_out[2]`` and ``scan_out[5]``, from the centre channel's mouth,
+  on M6 at 0.033 um from slice 0's edge (metal spacing). Neither cause
+  has a fix yet.
 
 So the spread ends the round's failure to converge at the mouth; what is
 left is a few tens of markers, over half of them over slice 0.
