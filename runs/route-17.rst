@@ -117,9 +117,16 @@ tree's hold pass found 3,613 endpoints and inserted 2,168 buffers, and
 global route (53 minutes) left 564 units of overflow (M5 260, M7 255,
 M6 43), slew repair inserted 1,109 buffers in 569 nets and hold repair
 1,131 buffers for 1,600 endpoints. The main route's eight passes left
-42,533, 9,461, 7,849, 854, 155, 42, 17 and 17 violations. The round
-began at 06:01; its outcome, the final database and the top's sign-off
-are not in this record.
+42,533, 9,461, 7,849, 854, 155, 42, 17 and 17 violations. The round's
+extraction read setup -160.8 ps and hold -17.1 ps, with slew
+violations; slew repair inserted 84 buffers in 147 nets, setup repair
+ended at -35.0 ps with 5 endpoints failing, the worst
+``cl1_rsp_data[184]`` (508 cells resized, 4 buffers, 25 cloned, 96 pin
+swaps), and hold repair inserted 82 buffers to +10.0 ps; 822 nets were
+to be routed again. Port 1's response outputs leave registers that the
+sixteen depths put up to 8.6 um further from the band's edge than eight
+did; whether that is the cause is not read. The round's route, the
+final database and the top's sign-off are not in this record.
 
 6. Picture
 ==========
