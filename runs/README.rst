@@ -594,13 +594,14 @@ on the fakeram abstracts, which are typical-only, and are estimates.
    * - ``route-17``
      - ``d915e10``
      - ``leie_llc``
-     - synthesis to the repair round by ``make`` on slice-9; the round
-       was running when this record was written
+     - synthesis to ``6_final.gds`` by ``make`` on slice-9; no sign-off
+       run
+     - -160.8 on the round's extraction, -35.0 after its repair
      - not read
-     - not read
-     - not read
+     - -17.1 on the round's extraction (82 hold buffers in the round)
      - 564, 260 of it on M5 and 255 on M7
-     - 17 router violations after eight passes
+     - 17 router violations after eight passes; 29 after the round's
+       thirty
      - 148,893 (die)
    * - ``route-9``
      - ``5da9534``

@@ -125,8 +125,10 @@ ended at -35.0 ps with 5 endpoints failing, the worst
 swaps), and hold repair inserted 82 buffers to +10.0 ps; 822 nets were
 to be routed again. Port 1's response outputs leave registers that the
 sixteen depths put up to 8.6 um further from the band's edge than eight
-did; whether that is the cause is not read. The round's route, the
-final database and the top's sign-off are not in this record.
+did; whether that is the cause is not read. The round's route ended at 29
+violations (the same from its last passes to pass 30), and the build
+reached ``6_final.gds`` at 07:07 in the build's clock. The top's sign-off
+and the own checks were not run on it.
 
 6. Picture
 ==========
