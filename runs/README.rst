@@ -603,6 +603,30 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - 17 router violations after eight passes; 29 after the round's
        thirty
      - 148,893 (die)
+   * - ``slice-10`` (``route-18``)
+     - ``5efebd6``
+     - ``leie_slice``
+     - synthesis to GDS and views by ``make`` at 12 threads from an empty
+       build folder; no sign-off run
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``make metal-rules``: no M1 to M3 gap under 18 nm, no M4 to M6
+       bend over the whole GDS
+     - 24,619 (die)
+   * - ``route-18``
+     - this record's commit
+     - ``leie_llc``
+     - synthesis to detailed route by ``make`` at 12 threads on
+       slice-10, with the slices' edge strips obstructed (72 strips);
+       running at the record's commit
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 148,893 (die)
    * - ``route-9``
      - ``5da9534``
      - ``leie_llc``

@@ -1,5 +1,5 @@
 # ============================================================================
-# physical.mk - flat timing, clock tree, utilization and Vt share checks
+# physical.mk - flat timing, clock tree, utilization, Vt share, metal rules
 # ============================================================================
 
 PHYSICAL_OUT      ?= $(BUILD)/physical
@@ -19,6 +19,11 @@ SLICE_SPEF    ?= $(SLICE_FINAL)/6_final.spef
 TOP_ODB       ?= $(TOP_FINAL)/6_final.odb
 TOP_NETLIST   ?= $(TOP_FINAL)/6_final.v
 TOP_SPEF      ?= $(TOP_FINAL)/6_final.spef
+SLICE_GDS     ?= $(SLICE_FINAL)/6_final.gds
+TOP_GDS       ?= $(TOP_FINAL)/6_final.gds
+PYTHON_EXE    ?= python3
+METAL_RULES_THREADS ?= 4
+METAL_RULES_LEVELS  ?= leie_slice leie_llc
 
 # Cell and SRAM Liberty at each corner, as the slice's flow reads them. The
 # top's own lists carry the slice's view, which flat timing replaces.
@@ -73,7 +78,7 @@ define flat_sessions
 	exit $$status
 endef
 
-.PHONY: flat-timing clock-tree utilization slvt-share physical physical-tests
+.PHONY: flat-timing clock-tree utilization slvt-share metal-rules physical physical-tests
 
 flat-timing:
 	$(call flat_sessions,flat_timing,$(PHYSICAL_OUT)/flat_timing)
@@ -97,7 +102,28 @@ slvt-share:
 	  timeout $(PHYSICAL_TIMEOUT) openroad -no_init -no_splash -exit -threads 1 scripts/slvt_share.tcl \
 	  2>&1 | tee $(PHYSICAL_OUT)/slvt_share.log | grep "^slvt_share"
 
-physical: flat-timing clock-tree utilization slvt-share
+# ----------------------------------------------------------------------------
+# Metal rules over the whole GDS
+# ----------------------------------------------------------------------------
+# Stands in for what sign-off's drc check leaves out (scripts/metal_rules.py):
+# M1 to M3 gaps at short edges and M4 to M7 bends outside its windows. Each
+# level's GDS is read whole; either one failing or not read fails the check.
+metal-rules:
+	@mkdir -p $(PHYSICAL_OUT)
+	@status=0; \
+	for level in $(METAL_RULES_LEVELS); do \
+	  case $$level in leie_slice) gds=$(SLICE_GDS); top=M6;; leie_llc) gds=$(TOP_GDS); top=M7;; \
+	    *) echo "metal_rules: no level $$level"; exit 1;; esac; \
+	  code=0; \
+	  timeout $(PHYSICAL_TIMEOUT) $(PYTHON_EXE) scripts/metal_rules.py --gds $$gds --level $$level --top-layer $$top \
+	    --threads $(METAL_RULES_THREADS) > $(PHYSICAL_OUT)/metal_rules_$$level.log 2>&1 || code=$$?; \
+	  grep "^metal_rules " $(PHYSICAL_OUT)/metal_rules_$$level.log || tail -5 $(PHYSICAL_OUT)/metal_rules_$$level.log; \
+	  if [ $$code -eq 124 ]; then echo "metal_rules $$level: timed out after $(PHYSICAL_TIMEOUT) s"; fi; \
+	  if [ $$code -ne 0 ]; then status=1; fi; \
+	done; \
+	exit $$status
+
+physical: flat-timing clock-tree utilization slvt-share metal-rules
 
 # ----------------------------------------------------------------------------
 # Checks on broken inputs
@@ -106,7 +132,8 @@ physical: flat-timing clock-tree utilization slvt-share
 # and must end in its own FAIL line rather than in an error. The flat cases
 # run one session, the functional mode at the slow corner.
 PHYSICAL_TESTS = $(PHYSICAL_OUT)/tests
-PHYSICAL_CASES = flat_timing_boundary_wires clock_tree_leaf_wires utilization_wide_core slvt_share_rvt_swapped
+PHYSICAL_CASES = flat_timing_boundary_wires clock_tree_leaf_wires utilization_wide_core slvt_share_rvt_swapped \
+                 metal_rules_gap_bend
 
 # The check runs in a make of its own, from the file that was read first.
 # case, check target, FAIL line wanted
@@ -127,6 +154,8 @@ CASE_utilization_wide_core = PHYSICAL_OUT=$(PHYSICAL_TESTS)/utilization_wide_cor
   SLICE_ODB=$(PHYSICAL_TESTS)/utilization_wide_core/slice.odb
 CASE_slvt_share_rvt_swapped = PHYSICAL_OUT=$(PHYSICAL_TESTS)/slvt_share_rvt_swapped \
   SLICE_ODB=$(PHYSICAL_TESTS)/slvt_share_rvt_swapped/slice.odb
+CASE_metal_rules_gap_bend = PHYSICAL_OUT=$(PHYSICAL_TESTS)/metal_rules_gap_bend METAL_RULES_LEVELS=leie_slice \
+  SLICE_GDS=$(PHYSICAL_TESTS)/metal_rules_gap_bend/slice.gds
 
 physical-tests:
 	@rm -rf $(PHYSICAL_TESTS)
@@ -149,5 +178,13 @@ physical-tests:
 	  openroad -no_init -no_splash -exit -threads 1 tests/cases/slvt_share_rvt_swapped/edit.tcl \
 	  > $(PHYSICAL_TESTS)/slvt_share_rvt_swapped/edit.log 2>&1
 	$(call physical_case,slvt_share_rvt_swapped,slvt-share,^slvt_share FAIL)
+
+	BAD_INPUT=$(SLICE_GDS) BAD_OUTPUT=$(PHYSICAL_TESTS)/metal_rules_gap_bend/slice.gds \
+	  $(PYTHON_EXE) tests/cases/metal_rules_gap_bend/edit.py
+	$(call physical_case,metal_rules_gap_bend,metal-rules,^metal_rules leie_slice FAIL)
+	@grep -q "^metal_rules leie_slice gap/M3 .*(-4.991, -5.000)" $(PHYSICAL_TESTS)/metal_rules_gap_bend/check.log || { \
+	  echo "metal-rules missed the M3 gap of metal_rules_gap_bend"; exit 1; }
+	@grep -q "^metal_rules leie_slice bend/M6 .*(-7.032, -4.984)" $(PHYSICAL_TESTS)/metal_rules_gap_bend/check.log || { \
+	  echo "metal-rules missed the M6 bend of metal_rules_gap_bend"; exit 1; }
 
 	@echo "physical-tests: every check failed its broken input"

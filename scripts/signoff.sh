@@ -32,6 +32,7 @@ step flat-timing     make flat-timing
 step utilization     make utilization
 step clock-tree      make clock-tree
 step slvt-share      make slvt-share
+step metal-rules     make metal-rules
 
 # each own check on its bad input
 step gatesim-tests   make gatesim-tests

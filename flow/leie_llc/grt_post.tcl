@@ -123,3 +123,100 @@ foreach blockage $::leie_slice_blockages {
   odb::dbObstruction_destroy $blockage
 }
 puts "grt_post: [llength $::leie_slice_blockages] slice blockages removed"
+
+# ----------------------------------------------------------------------------
+# Slice edge strips
+# ----------------------------------------------------------------------------
+# A slice's abstract obstructs each layer that it uses (M1 to M6) over the
+# bounding box of its shapes. That box stops at the slice's core edge,
+# 0.54 um inside its outline, on the three sides without pins, and the
+# slice's M6 supply stripes end on that edge. The detailed router took the
+# strips between box and outline for the top's wires: scan_out[2] and [5]
+# ran on M6 at 0.033 um from slice 0's stripe ends (route-17 trial), and
+# top M6 wires that met the stripe ends at x = 167.508 um made bends in the
+# merged M6 (the kit's M6.AUX.3). Routing obstructions over the strips, on
+# each layer that the abstract obstructs, keep the top's wires outside the
+# outline on the slice's layers. They stay in the database for the repair
+# round's route; a strip that already has its obstruction is left as it is.
+proc leie_strip_obstruction { block layer x0 y0 x1 y1 } {
+  if { $x1 <= $x0 || $y1 <= $y0 } {
+    return 0
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] == $layer && [$box xMin] == $x0 && [$box yMin] == $y0
+         && [$box xMax] == $x1 && [$box yMax] == $y1 } {
+      return 0
+    }
+  }
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  return 1
+}
+
+set strips 0
+set strip_slices 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] != "leie_slice" } {
+    continue
+  }
+  incr strip_slices
+  set outline [$inst getBBox]
+  set orient  [$inst getOrient]
+  set width   [$master getWidth]
+  set height  [$master getHeight]
+  set covered [dict create]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer == "NULL" || [$layer getType] != "ROUTING" } {
+      continue
+    }
+    # the obstruction in the top's coordinates, for the four orientations
+    # that macros.tcl gives the slices
+    set bx0 [$box xMin]
+    set by0 [$box yMin]
+    set bx1 [$box xMax]
+    set by1 [$box yMax]
+    switch -- $orient {
+      R0   { set rect [list $bx0 $by0 $bx1 $by1] }
+      MX   { set rect [list $bx0 [expr { $height - $by1 }] $bx1 [expr { $height - $by0 }]] }
+      MY   { set rect [list [expr { $width - $bx1 }] $by0 [expr { $width - $bx0 }] $by1] }
+      R180 { set rect [list [expr { $width - $bx1 }] [expr { $height - $by1 }] [expr { $width - $bx0 }] [expr { $height - $by0 }]] }
+      default { error "grt_post: [$inst getName] has orientation $orient" }
+    }
+    lassign $rect rx0 ry0 rx1 ry1
+    set rx0 [expr { $rx0 + [$outline xMin] }]
+    set rx1 [expr { $rx1 + [$outline xMin] }]
+    set ry0 [expr { $ry0 + [$outline yMin] }]
+    set ry1 [expr { $ry1 + [$outline yMin] }]
+    set name [$layer getName]
+    if { [dict exists $covered $name] } {
+      lassign [dict get $covered $name] layer x0 y0 x1 y1
+      dict set covered $name [list $layer [expr { min($x0, $rx0) }] [expr { min($y0, $ry0) }] \
+        [expr { max($x1, $rx1) }] [expr { max($y1, $ry1) }]]
+    } else {
+      dict set covered $name [list $layer $rx0 $ry0 $rx1 $ry1]
+    }
+  }
+  if { [dict size $covered] == 0 } {
+    error "grt_post: no obstruction in [$master getName]'s abstract"
+  }
+  set sx0 [$outline xMin]
+  set sy0 [$outline yMin]
+  set sx1 [$outline xMax]
+  set sy1 [$outline yMax]
+  dict for {name box} $covered {
+    lassign $box layer x0 y0 x1 y1
+    if { $x0 < $sx0 || $y0 < $sy0 || $x1 > $sx1 || $y1 > $sy1 } {
+      error "grt_post: [$inst getName]'s $name obstruction reaches outside its outline"
+    }
+    incr strips [leie_strip_obstruction $block $layer $sx0 $sy0 $x0 $sy1]
+    incr strips [leie_strip_obstruction $block $layer $x1 $sy0 $sx1 $sy1]
+    incr strips [leie_strip_obstruction $block $layer $x0 $sy0 $x1 $y0]
+    incr strips [leie_strip_obstruction $block $layer $x0 $y1 $x1 $sy1]
+  }
+}
+if { $strip_slices != 4 } {
+  error "grt_post: $strip_slices slices found, expected 4"
+}
+puts "grt_post: $strips edge strip obstructions added over the slices' open margins"
