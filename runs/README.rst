@@ -616,11 +616,11 @@ on the fakeram abstracts, which are typical-only, and are estimates.
        bend over the whole GDS
      - 24,619 (die)
    * - ``route-18``
-     - this record's commit
+     - ``dd2768e``
      - ``leie_llc``
      - synthesis to detailed route by ``make`` at 12 threads on
        slice-10, with the slices' edge strips obstructed (72 strips);
-       running at the record's commit
+       running when recorded
      - not read
      - not read
      - not read

@@ -92,8 +92,8 @@ GDS (the platform's layer settings leave blockages out).
 5. Top build
 ============
 
-``make leie_llc-final FLOW_CORES=12`` on slice-10 at this record's
-commit's flow, begun at 02:10 in the build's clock. Its global route
+``make leie_llc-final FLOW_CORES=12`` on slice-10 with commit
+``dd2768e``'s flow, begun at 02:10 in the build's clock. Its global route
 stage printed::
 
     grt_post: 24 slice blockages removed
