@@ -618,14 +618,15 @@ on the fakeram abstracts, which are typical-only, and are estimates.
    * - ``route-18``
      - ``dd2768e``
      - ``leie_llc``
-     - synthesis to detailed route by ``make`` at 12 threads on
-       slice-10, with the slices' edge strips obstructed (72 strips);
+     - synthesis to the repair round's route by ``make`` at 12 threads
+       on slice-10, with the slices' edge strips obstructed (72 strips);
        running when recorded
      - not read
      - not read
      - not read
-     - not read
-     - not read
+     - 564, 260 of it on M5 and 255 on M7
+     - 94 router violations after eight passes, 49 of them shorts with
+       the strip obstructions; the round at 722 when recorded
      - 148,893 (die)
    * - ``route-9``
      - ``5da9534``

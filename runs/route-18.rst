@@ -64,8 +64,8 @@ on the slice's own layers. In slice 0 (MX at x = 0.432 um) the east strip
 runs from x = 167.508 to 168.048 um, and the slice's M6 supply stripes
 end at x = 167.508 um: the faults' x. The three y figures lie on M6
 tracks at 3 nm, 3 nm and 35 nm inside the lower edge of a supply stripe,
-where a top M6 wire that ends on the stripe's end makes the merged shape
-bend. The route-17 trial had shown top wires there (``scan_out[2]`` and
+which fits a top M6 wire ending on a stripe's end; the faulty GDS itself
+was not read, so this is reasoned, not seen. The route-17 trial had shown top wires there (``scan_out[2]`` and
 ``[5]`` on M6 at 0.033 um from slice 0's stripe ends, runs/route-17.rst,
 section 2). The global route's slice blockages cover the whole outline,
 but ``grt_post.tcl`` removed them before detailed routing.
@@ -99,5 +99,30 @@ stage printed::
     grt_post: 24 slice blockages removed
     grt_post: 72 edge strip obstructions added over the slices' open margins
 
-Its detailed route was running when this record was written; the top's
-GDS, its metal rules, its router report and its sign-off are not read.
+Global route left 564 units of overflow (M5 260, M7 255, M6 43), as in
+route-17. The main route's eight passes left 42,529, 9,673, 7,750, 753,
+193, 152, 122 and 94 violations (route-17: 42,533 to 17). 49 of the 94
+are shorts with the new strip obstructions, of 11 nets: port 0's
+response outputs ``cl0_rsp_data[117]``, ``[199]``, ``[205]``, ``[209]``
+and ``[218]``, ``cl1_req_addr[28]``, ``cl1_req_tag[2]``,
+``mesh_out_flit[149]``, ``scan_in[3]`` and ``[11]`` and
+``strap_cluster_id[1]``, on M2 to M6 at slice 0's east strip
+(x = 167.5 to 168.05 um) and slice 1's west strip (x = 177.77 to
+178.3 um). The global router's guides cross those strips, since its
+blockages stop at the outline and its cells straddle it, and the detailed
+router keeps to the guides. So the strips as obstructed here do not yet
+serve: the guides have to keep off them too, or the obstructions have to
+be there for the global router's own route. The repair round's route
+stood at 2,038 and then 722 violations after its first passes when this
+record was written; the top's GDS, its metal rules and its sign-off are
+not read.
+
+6. Picture
+==========
+
+``runs/leie_llc_route-18_main.png`` is route-18's database after its main
+route (``5_2_route_eco_before.odb``), drawn by ``make leie_llc-image
+REPORT_STAGE=5_2_route_eco_before`` with the main route's report, whose
+94 violations are in green: most of them along slice 0's east edge and
+slice 1's west edge in the centre channel, a few in the band's lower rows
+by the channel's mouth and on the slices' far edges.

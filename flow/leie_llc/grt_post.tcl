@@ -133,11 +133,13 @@ puts "grt_post: [llength $::leie_slice_blockages] slice blockages removed"
 # slice's M6 supply stripes end on that edge. The detailed router took the
 # strips between box and outline for the top's wires: scan_out[2] and [5]
 # ran on M6 at 0.033 um from slice 0's stripe ends (route-17 trial), and
-# top M6 wires that met the stripe ends at x = 167.508 um made bends in the
-# merged M6 (the kit's M6.AUX.3). Routing obstructions over the strips, on
+# the M6 bends (the kit's M6.AUX.3) in the GDS of commit 5efebd6 lay on
+# those stripe ends at x = 167.508 um. Routing obstructions over the strips, on
 # each layer that the abstract obstructs, keep the top's wires outside the
 # outline on the slice's layers. They stay in the database for the repair
 # round's route; a strip that already has its obstruction is left as it is.
+# The guides still cross the strips: 49 of route-18's 94 violations after
+# its main route were shorts of 11 nets with these obstructions.
 proc leie_strip_obstruction { block layer x0 y0 x1 y1 } {
   if { $x1 <= $x0 || $y1 <= $y0 } {
     return 0
