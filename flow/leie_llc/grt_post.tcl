@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_post.tcl - routing layers, slice crossings on M7, blockages removed
+# grt_post.tcl - routing layers, slice crossings on M7, jogs off the slices, blockages removed
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -117,6 +117,192 @@ puts "grt_post: $moved_guides guides over the slices moved to [$top_layer getNam
 puts "grt_post: $left_guides horizontal guides over the slices left as they are"
 
 # ----------------------------------------------------------------------------
+# Jogs over the slices
+# ----------------------------------------------------------------------------
+# Over a slice only M7 is free, and there is no free horizontal layer. The
+# global router still left horizontal guides over the slices where its
+# capacity was nil: in route-18's database, 99 guides on M6 and 7 on M4
+# and M5 of 40 nets lay wholly inside a slice's outline, port nets that
+# step between two M7 columns some 2.5 um inside the south and north
+# slice edges, and nets that step from an M7 column over slice 0 or 1 into
+# the centre channel. The detailed router cannot leave its guides by that
+# far, and shorted those nets with the slice's obstructions and supply
+# stripes (route-18: 49 of the main route's 94 violations). Each such
+# horizontal guide moves to the nearest row of gcells that lies wholly
+# outside the slices (the die's margin or the band), with an M7 guide
+# down each of its two end columns between the old row and the new, and a
+# via stack at each end of the new row. The lower guides at the old row's
+# ends, inside the slice, go. A horizontal guide of one gcell, part of a
+# via stack over a slice (some of them made by the crossing move above),
+# moves the same way, so that the stack stands in the free row. A guide
+# over a pin of its net stays.
+proc leie_inside { x0 y0 x1 y1 outline } {
+  lassign $outline sx0 sy0 sx1 sy1
+  set cx [expr { ($x0 + $x1) / 2 }]
+  set cy [expr { ($y0 + $y1) / 2 }]
+  return [expr { $cx > $sx0 && $cx < $sx1 && $cy > $sy0 && $cy < $sy1 }]
+}
+
+proc leie_add_guide { net layer x0 y0 x1 y1 } {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if { [$guide getLayer] == $layer && [$box xMin] == $x0 && [$box yMin] == $y0
+         && [$box xMax] == $x1 && [$box yMax] == $y1 } {
+      return
+    }
+  }
+  odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+}
+
+proc leie_free_row { gy0 cell outline outlines die } {
+  lassign $outline sx0 sy0 sx1 sy1
+  set below [expr { int(floor(double($sy0 - $gy0) / $cell)) - 1 }]
+  set above [expr { int(ceil(double($sy1 - $gy0) / $cell)) }]
+  set rows {}
+  foreach step [lsort -command { apply {{a b} { expr { abs($a) - abs($b) } }} } [list $below $above]] {
+    set ny0 [expr { $gy0 + $step * $cell }]
+    set ny1 [expr { $ny0 + $cell }]
+    if { $ny0 < [$die yMin] || $ny1 > [$die yMax] } {
+      continue
+    }
+    set clear 1
+    foreach other $outlines {
+      lassign $other ox0 oy0 ox1 oy1
+      if { $ny0 < $oy1 && $ny1 > $oy0 } {
+        set clear 0
+      }
+    }
+    if { $clear } {
+      return [list $ny0 $ny1]
+    }
+  }
+  error "grt_post: no free row beside the slice at [expr { $gy0 }]"
+}
+
+set die [$block getDieArea]
+set jogs 0
+set stacks 0
+set jog_nets 0
+set jog_ends 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set ends {}
+  set touched 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if { [$layer getDirection] != "HORIZONTAL"
+         || [$layer getRoutingLevel] >= [$top_layer getRoutingLevel] } {
+      continue
+    }
+    set box [$guide getBox]
+    set gx0 [$box xMin]
+    set gy0 [$box yMin]
+    set gx1 [$box xMax]
+    set gy1 [$box yMax]
+    set cell [expr { $gy1 - $gy0 }]
+    set over_pin 0
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      if { $px0 < $gx1 && $px1 > $gx0 && $py0 < $gy1 && $py1 > $gy0 } {
+        set over_pin 1
+      }
+    }
+    if { $over_pin } {
+      continue
+    }
+    foreach outline $outlines {
+      lassign $outline sx0 sy0 sx1 sy1
+      set cy [expr { ($gy0 + $gy1) / 2 }]
+      # a row over the slice, with at least one gcell centre over it
+      if { $cy <= $sy0 || $cy >= $sy1
+           || min($gx1, $sx1) - max($gx0, $sx0) < $cell / 2 } {
+        continue
+      }
+      lassign [leie_free_row $gy0 $cell $outline $outlines $die] ny0 ny1
+      leie_add_guide $net $layer $gx0 $ny0 $gx1 $ny1
+      foreach column [lsort -unique -integer [list $gx0 [expr { $gx1 - $cell }]]] {
+        set cx1 [expr { $column + $cell }]
+        leie_add_guide $net $top_layer $column [expr { min($gy0, $ny0) }] $cx1 [expr { max($gy1, $ny1) }]
+        for { set level [$layer getRoutingLevel] } { $level <= [$top_layer getRoutingLevel] } { incr level } {
+          leie_add_guide $net [$tech findRoutingLayer $level] $column $ny0 $cx1 $ny1
+        }
+        lappend ends [list $column $gy0 $cx1 $gy1]
+      }
+      odb::dbGuide_destroy $guide
+      if { $gx1 - $gx0 > $cell } {
+        incr jogs
+      } else {
+        incr stacks
+      }
+      set touched 1
+      break
+    }
+  }
+  # the lower guides left at the old ends, where they lie over a slice
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if { [$layer getRoutingLevel] >= [$top_layer getRoutingLevel] } {
+      continue
+    }
+    set box [$guide getBox]
+    set gx0 [$box xMin]
+    set gy0 [$box yMin]
+    set gx1 [$box xMax]
+    set gy1 [$box yMax]
+    if { [list $gx0 $gy0 $gx1 $gy1] ni $ends } {
+      continue
+    }
+    set over_pin 0
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      if { $px0 < $gx1 && $px1 > $gx0 && $py0 < $gy1 && $py1 > $gy0 } {
+        set over_pin 1
+      }
+    }
+    foreach outline $outlines {
+      if { !$over_pin && [leie_inside $gx0 $gy0 $gx1 $gy1 $outline] } {
+        odb::dbGuide_destroy $guide
+        incr jog_ends
+        break
+      }
+    }
+  }
+  incr jog_nets $touched
+}
+puts "grt_post: $jogs horizontal guides and $stacks single gcells of via stacks over the slices moved to a free row on $jog_nets nets, $jog_ends lower guides at their old ends removed"
+
+# Guides on M1 to M6 still wholly over a slice, other than over a pin of
+# their net, are counted for the record.
+set inside [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if { [$layer getRoutingLevel] >= [$top_layer getRoutingLevel] } {
+      continue
+    }
+    set box [$guide getBox]
+    foreach outline $outlines {
+      lassign $outline sx0 sy0 sx1 sy1
+      if { [$box xMin] >= $sx0 && [$box xMax] <= $sx1 && [$box yMin] >= $sy0 && [$box yMax] <= $sy1 } {
+        dict incr inside [$layer getName]
+        break
+      }
+    }
+  }
+}
+puts "grt_post: guides below [$top_layer getName] wholly over a slice after the move: [expr { [dict size $inside] ? $inside : 0 }]"
+
+# ----------------------------------------------------------------------------
 # Slice blockages
 # ----------------------------------------------------------------------------
 foreach blockage $::leie_slice_blockages {
@@ -138,8 +324,7 @@ puts "grt_post: [llength $::leie_slice_blockages] slice blockages removed"
 # each layer that the abstract obstructs, keep the top's wires outside the
 # outline on the slice's layers. They stay in the database for the repair
 # round's route; a strip that already has its obstruction is left as it is.
-# The guides still cross the strips: 49 of route-18's 94 violations after
-# its main route were shorts of 11 nets with these obstructions.
+# No guide below M7 lies wholly over a slice after the jog move above.
 proc leie_strip_obstruction { block layer x0 y0 x1 y1 } {
   if { $x1 <= $x0 || $y1 <= $y0 } {
     return 0
