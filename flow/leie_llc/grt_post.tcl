@@ -179,8 +179,53 @@ proc leie_free_row { gy0 cell outline outlines die } {
   error "grt_post: no free row beside the slice at [expr { $gy0 }]"
 }
 
+# Guides of a net as {level x0 y0 x1 y1}, and the number of groups that they
+# form: two guides join where they lie on one layer and touch, or on
+# neighbouring layers and overlap. The detailed router stops on a net whose
+# guides do not join up (DRT-0218).
+proc leie_guide_list { net } {
+  lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+proc leie_groups { guides } {
+  set count [llength $guides]
+  for { set i 0 } { $i < $count } { incr i } {
+    set parent($i) $i
+  }
+  for { set i 0 } { $i < $count } { incr i } {
+    lassign [lindex $guides $i] li ax0 ay0 ax1 ay1
+    for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+      lassign [lindex $guides $j] lj bx0 by0 bx1 by1
+      if { $li == $lj } {
+        set joined [expr { $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 }]
+      } elseif { abs($li - $lj) == 1 } {
+        set joined [expr { $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1 }]
+      } else {
+        continue
+      }
+      if { !$joined } {
+        continue
+      }
+      set a $i
+      while { $parent($a) != $a } { set a $parent($a) }
+      set b $j
+      while { $parent($b) != $b } { set b $parent($b) }
+      set parent($a) $b
+    }
+  }
+  set roots 0
+  for { set i 0 } { $i < $count } { incr i } {
+    incr roots [expr { $parent($i) == $i }]
+  }
+  return $roots
+}
+
 set die [$block getDieArea]
 set jogs 0
+set kept_nets 0
 set stacks 0
 set jog_nets 0
 set jog_ends 0
@@ -195,6 +240,15 @@ foreach net [$block getNets] {
   }
   set ends {}
   set touched 0
+  set before [leie_guide_list $net]
+  set saved [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+  set net_jogs 0
+  set net_stacks 0
+  set net_ends 0
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
     if { [$layer getDirection] != "HORIZONTAL"
@@ -237,12 +291,40 @@ foreach net [$block getNets] {
       }
       odb::dbGuide_destroy $guide
       if { $gx1 - $gx0 > $cell } {
-        incr jogs
+        incr net_jogs
       } else {
-        incr stacks
+        incr net_stacks
       }
       set touched 1
       break
+    }
+  }
+  if { !$touched } {
+    continue
+  }
+  # At an old end outside the slices (the channel or a margin), the guides
+  # that met the moved one there are joined to the new M7 column by a via
+  # stack from the lowest of them.
+  foreach end [lsort -unique $ends] {
+    lassign $end ex0 ey0 ex1 ey1
+    set outside 1
+    foreach outline $outlines {
+      if { [leie_inside $ex0 $ey0 $ex1 $ey1 $outline] } {
+        set outside 0
+      }
+    }
+    if { !$outside } {
+      continue
+    }
+    set lowest [$top_layer getRoutingLevel]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if { [$box xMin] < $ex1 && [$box xMax] > $ex0 && [$box yMin] < $ey1 && [$box yMax] > $ey0 } {
+        set lowest [expr { min($lowest, [[$guide getLayer] getRoutingLevel]) }]
+      }
+    }
+    for { set level $lowest } { $level <= [$top_layer getRoutingLevel] } { incr level } {
+      leie_add_guide $net [$tech findRoutingLayer $level] $ex0 $ey0 $ex1 $ey1
     }
   }
   # the lower guides left at the old ends, where they lie over a slice
@@ -269,14 +351,32 @@ foreach net [$block getNets] {
     foreach outline $outlines {
       if { !$over_pin && [leie_inside $gx0 $gy0 $gx1 $gy1 $outline] } {
         odb::dbGuide_destroy $guide
-        incr jog_ends
+        incr net_ends
         break
       }
     }
   }
-  incr jog_nets $touched
+  # A net whose guides fall into more groups than before keeps its own.
+  if { [leie_groups [leie_guide_list $net]] > [leie_groups $before] } {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $saved {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $term
+    }
+    incr kept_nets
+    puts "grt_post: [$net getName] keeps its guides, the move would leave them apart"
+    continue
+  }
+  incr jogs $net_jogs
+  incr stacks $net_stacks
+  incr jog_ends $net_ends
+  incr jog_nets
 }
-puts "grt_post: $jogs horizontal guides and $stacks single gcells of via stacks over the slices moved to a free row on $jog_nets nets, $jog_ends lower guides at their old ends removed"
+puts "grt_post: $jogs horizontal guides and $stacks single gcells of via stacks over the slices moved to a free row on $jog_nets nets, $jog_ends lower guides at their old ends removed; $kept_nets nets kept their guides"
 
 # Guides on M1 to M6 still wholly over a slice, other than over a pin of
 # their net, are counted for the record.
