@@ -620,13 +620,26 @@ on the fakeram abstracts, which are typical-only, and are estimates.
      - ``leie_llc``
      - synthesis to the repair round's route by ``make`` at 12 threads
        on slice-10, with the slices' edge strips obstructed (72 strips);
-       running when recorded
+       ended by the session's end in the round's route, not resumed
      - not read
      - not read
      - not read
      - 564, 260 of it on M5 and 255 on M7
      - 94 router violations after eight passes, 49 of them shorts with
        the strip obstructions; the round at 722 when recorded
+     - 148,893 (die)
+   * - ``route-19``
+     - ``8027c00``
+     - ``leie_llc``
+     - global route to GDS by ``make`` at 13 threads on slice-10, from
+       route-18's tree stage, with guides over the slices moved to free
+       rows; running when recorded
+     - not read
+     - not read
+     - not read
+     - 564, 260 of it on M5 and 255 on M7 (the stage's route before the
+       move, as in route-18)
+     - not read
      - 148,893 (die)
    * - ``route-9``
      - ``5da9534``

@@ -1,41 +1,34 @@
 #!/usr/bin/env python3
 # ============================================================================
-# metal_rules.py - metal gaps and bends over the whole GDS of one level
+# metal_rules.py - the own metal deck over the whole GDS of one level
 # ============================================================================
-# Sign-off's drc check reads 36 windows of 10 um, or a fifth of them, on a
-# die of over 36 windows, and the flow's ASAP7 deck that it runs leaves out
-# of M1.S.1 to M3.S.1 every polygon that has an edge of 36 nm or less, so
-# that a gap at a wire's end is measured nowhere. This check stands in for
-# those two rule groups only, on every shape of the GDS:
+# Runs signoff/rules/metal.drc, the deck that sign-off's drc check also runs
+# as the project's own ([decks] own), on one level's GDS, outside a sign-off
+# run: M1 to M3 gaps under 18 nm at any edge length, and bends in M4 to M7
+# (see the deck). It prints one line for each rule, the first places of its
+# markers, and a last line "metal_rules LEVEL PASS" or "metal_rules LEVEL
+# FAIL". The deck failing, a report that cannot be read, or a rule missing
+# from it is an error (exit 2); a marker fails the level (exit 1).
 #
-#   gap/M1 to gap/M3   two edges of the layer closer than 18 nm (the kit's
-#                      minimum spacing of M1 to M3), at any edge length
-#   bend/M4 to bend/M7 a bend (a concave corner) in the layer, which the
-#                      kit's M4.AUX.3 to M7.AUX.3 forbid
-#
-# Every other rule is left to sign-off. The layers are the deck's (19, 20,
-# 30, 40, 50, 60 and 70, datatype 0), up to the level's top routing layer
-# (--top-layer: M6 in the slice, M7 at the top). The check prints one line
-# for each rule, the first places of each marker and a last line
-# "metal_rules LEVEL PASS" or "metal_rules LEVEL FAIL"; a GDS that cannot be
-# read, a layer up to the top one that holds no shape, or more than one top
-# cell is an error (exit 2).
-#
-#   $PYTHON_EXE scripts/metal_rules.py --gds FILE --level NAME --top-layer M6|M7 [--threads N]
+#   $PYTHON_EXE scripts/metal_rules.py --gds FILE --level NAME --top-layer M6|M7 --report FILE.lyrdb [--threads N]
 import argparse
+import os
+import subprocess
 import sys
 
-import klayout.db as db
+import klayout.db  # noqa: F401  (binds the report's geometry types)
+import klayout.rdb as rdb
 
-GAP_NM = 18
-GAP_LAYERS = (("M1", 19), ("M2", 20), ("M3", 30))
-BEND_LAYERS = (("M4", 40), ("M5", 50), ("M6", 60), ("M7", 70))
+DECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "rules", "metal.drc")
+GAP_LAYERS = ("M1", "M2", "M3")
+BEND_LAYERS = ("M4", "M5", "M6", "M7")
 PLACES = 10
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--level", required=True)
-parser.add_argument("--top-layer", required=True, choices=[name for name, _ in BEND_LAYERS])
+parser.add_argument("--top-layer", required=True, choices=BEND_LAYERS)
+parser.add_argument("--report", required=True)
 parser.add_argument("--threads", type=int, default=4)
 args = parser.parse_args()
 top_level = int(args.top_layer[1:])
@@ -46,57 +39,61 @@ def error(message):
     sys.exit(2)
 
 
-layout = db.Layout()
+if not os.path.isfile(args.gds):
+    error(f"no GDS {args.gds}")
+if os.path.exists(args.report):
+    os.remove(args.report)
+deck = subprocess.run(
+    ["klayout", "-b", "-r", DECK, "-rd", f"input={args.gds}", "-rd", f"top_cell={args.level}",
+     "-rd", f"report={args.report}", "-rd", f"threads={args.threads}"],
+    capture_output=True, text=True)
+if deck.returncode != 0:
+    lines = (deck.stdout + deck.stderr).strip().splitlines()
+    error(f"the deck stopped (exit {deck.returncode}): {lines[0] if lines else 'no output'}")
+
+report = rdb.ReportDatabase("metal")
 try:
-    layout.read(args.gds)
-except Exception as exc:  # a GDS that can't be read is an error, not a pass
-    error(f"cannot read {args.gds}: {exc}")
-tops = layout.top_cells()
-if len(tops) != 1:
-    error(f"{len(tops)} top cells in {args.gds}, expected one")
-top = tops[0]
-if top.name != args.level:
-    error(f"top cell {top.name}, expected {args.level}")
-
-store = db.DeepShapeStore()
-store.threads = args.threads
-dbu = layout.dbu
+    report.load(args.report)
+except Exception as exc:  # a report that can't be read is an error, not a pass
+    error(f"cannot read {args.report}: {exc}")
+if report.top_cell_name != args.level:
+    error(f"the report's top cell is {report.top_cell_name}, expected {args.level}")
+categories = {category.name(): category for category in report.each_category()}
 
 
-def region(name, number):
-    index = layout.find_layer(number, 0)
-    if index is None:
-        error(f"no {name} ({number}/0) in {args.gds}")
-    shapes = db.Region(top.begin_shapes_rec(index), store)
-    if shapes.is_empty():
-        error(f"{name} ({number}/0) holds no shape in {args.gds}")
-    return shapes
+def markers(rule):
+    if rule not in categories:
+        error(f"rule {rule} missing from {args.report}")
+    boxes = []
+    for item in report.each_item_per_category(categories[rule].rdb_id()):
+        for value in item.each_value():
+            if value.is_edge_pair():
+                boxes.append(value.edge_pair().bbox())
+            elif value.is_box():
+                boxes.append(value.box())
+            elif value.is_polygon():
+                boxes.append(value.polygon().bbox())
+            else:
+                error(f"a marker of {rule} that is not a shape: {value.to_s()}")
+    return boxes
 
 
 def places(boxes):
-    found = sorted((box.center().x * dbu, box.center().y * dbu) for box in boxes)
+    found = sorted((box.center().x, box.center().y) for box in boxes)
     return "; ".join(f"({x:.3f}, {y:.3f})" for x, y in found[:PLACES])
 
 
 failed = 0
-for name, number in GAP_LAYERS:
-    pairs = region(name, number).space_check(round(GAP_NM * 0.001 / dbu))
-    flat = [pair.bbox() for pair in pairs.each()]
-    count = len(flat)
-    failed += count
-    line = f"metal_rules {args.level} gap/{name} {count} gaps under {GAP_NM} nm"
-    print(line + (f", first at {places(flat)}" if count else ""))
-
-for name, number in BEND_LAYERS:
-    if int(name[1:]) > top_level:
-        print(f"metal_rules {args.level} bend/{name} not read, above the level's top layer {args.top_layer}")
+for name in GAP_LAYERS + BEND_LAYERS:
+    gap = name in GAP_LAYERS
+    if not gap and int(name[1:]) > top_level:
+        print(f"metal_rules {args.level} bend/{name} not counted, above the level's top layer {args.top_layer}")
         continue
-    corners = region(name, number).corners(0, 90, 1, True, True)
-    flat = [polygon.bbox() for polygon in corners.each()]
-    count = len(flat)
-    failed += count
-    line = f"metal_rules {args.level} bend/{name} {count} bends"
-    print(line + (f", first at {places(flat)}" if count else ""))
+    boxes = markers(f"gap_{name}" if gap else f"bend_{name}")
+    failed += len(boxes)
+    what = f"gaps under 18 nm" if gap else "bends"
+    line = f"metal_rules {args.level} {'gap' if gap else 'bend'}/{name} {len(boxes)} {what}"
+    print(line + (f", first at {places(boxes)}" if boxes else ""))
 
 print(f"metal_rules {args.level} {'FAIL' if failed else 'PASS'}")
 sys.exit(1 if failed else 0)

@@ -105,9 +105,10 @@ slvt-share:
 # ----------------------------------------------------------------------------
 # Metal rules over the whole GDS
 # ----------------------------------------------------------------------------
-# Stands in for what sign-off's drc check leaves out (scripts/metal_rules.py):
-# M1 to M3 gaps at short edges and M4 to M7 bends outside its windows. Each
-# level's GDS is read whole; either one failing or not read fails the check.
+# The own deck that sign-off's drc check runs over the whole GDS
+# (signoff/rules/metal.drc, by scripts/metal_rules.py), outside a sign-off
+# run: M1 to M3 gaps at short edges and M4 to M7 bends. Each level's GDS is
+# read whole; either one failing or not read fails the check.
 metal-rules:
 	@mkdir -p $(PHYSICAL_OUT)
 	@status=0; \
@@ -116,7 +117,7 @@ metal-rules:
 	    *) echo "metal_rules: no level $$level"; exit 1;; esac; \
 	  code=0; \
 	  timeout $(PHYSICAL_TIMEOUT) $(PYTHON_EXE) scripts/metal_rules.py --gds $$gds --level $$level --top-layer $$top \
-	    --threads $(METAL_RULES_THREADS) > $(PHYSICAL_OUT)/metal_rules_$$level.log 2>&1 || code=$$?; \
+	    --report $(PHYSICAL_OUT)/metal_rules_$$level.lyrdb --threads $(METAL_RULES_THREADS) > $(PHYSICAL_OUT)/metal_rules_$$level.log 2>&1 || code=$$?; \
 	  grep "^metal_rules " $(PHYSICAL_OUT)/metal_rules_$$level.log || tail -5 $(PHYSICAL_OUT)/metal_rules_$$level.log; \
 	  if [ $$code -eq 124 ]; then echo "metal_rules $$level: timed out after $(PHYSICAL_TIMEOUT) s"; fi; \
 	  if [ $$code -ne 0 ]; then status=1; fi; \

@@ -84,3 +84,13 @@ names  = ["inv_addr[0]", "inv_addr[1]", "inv_addr[2]", "inv_addr[3]", "inv_addr[
           "lreq_addr[0]", "lreq_addr[1]", "lreq_addr[2]",
           "mreq_addr[0]", "mreq_addr[1]", "mreq_addr[2]"]
 reason = "the address fields keep the full 40-bit width of the slice interface; an Inv names a whole line and a request a whole 8-byte word, so the slice reads neither the line offset of inv_addr nor the byte offset of lreq_addr and mreq_addr"
+
+# ----------------------------------------------------------------------------
+# Own deck
+# ----------------------------------------------------------------------------
+# The drc check runs the flow's deck on windows of the die, and that deck
+# leaves out of M1.S.1 to M3.S.1 the polygons with edges of 36 nm or less.
+# The own deck measures those gaps and the M4 to M7 bends over the whole
+# GDS (signoff/rules/metal.drc).
+[decks]
+own = ["signoff/rules/metal.drc"]
